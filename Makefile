@@ -1,8 +1,10 @@
 # uls_rank build targets
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/handoff.mk
 
-.PHONY: synth floorplan place clean
+.PHONY: synth floorplan place cts repair groute route final gds handoff clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -10,20 +12,67 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB) $(PLACE_REPORT)
 
+cts: $(CTS_DB)
+
+repair: $(REPAIR_DB)
+
+groute: $(GLOBAL_ROUTE_DB)
+
+route: $(ROUTE_DB)
+
+final: $(FINAL_DB) $(FINAL_REPORTS)
+
+gds: $(FINAL_GDS)
+
+handoff: $(HANDOFF_MANIFEST)
+
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
 
 # Checks
 SIGNOFF_CONFIG := signoff/uls_rank.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test bench-check reset-sim early placed-check scan-sim picture ci
+.PHONY: signoff model-test bench-check reset-sim early placed-check scan-sim picture ci
+
+# Full sign-off from a clean checkout: the flow to GDS, the command, then our own
+# checks on the routed design; every part runs, and any failure fails the target
+SIGNOFF_OUT := build/signoff/uls_rank
+SIGNOFF_FLAGS ?=
+
+signoff: $(FINAL_GDS) $(FINAL_REPORTS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory routed-checks || status=1; \
+	exit $$status
+
+# Our own checks on the routed design
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+.PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final
+routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final
+
+design-report: $(FINAL_DB)
+	$(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
+
+routed-stage-report: $(FINAL_DB) $(FINAL_SPEF)
+	INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) STAGE_REPORT=$(REPORTS_DIR)/6_final_stage_report.txt \
+	  $(OPENROAD) scripts/stage_report.tcl
+
+routed-fanout-report: $(FINAL_DB)
+	INPUT_DB=$(FINAL_DB) FANOUT_REPORT=$(REPORTS_DIR)/6_final_fanout_report.txt \
+	  $(OPENROAD_PYTHON) scripts/fanout_report.py
+
+reset-sim-final: $(FINAL_NETLIST)
+	NETLIST=$(FINAL_NETLIST) RESET_SIM_BUILD=build/reset_sim_final scripts/reset_sim.sh
+
+scan-sim-final: $(FINAL_DB)
+	SCAN_SIM_BUILD=build/scan_sim_final scripts/scan_sim.sh $(FINAL_DB)
 
 model-test:
 	python3 -m pytest -q model
 
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
 
 reset-sim:
 	scripts/reset_sim.sh

@@ -6,11 +6,53 @@ These notes are for the SoC team that places the two copies of ``uls_rank``.
 Views
 -----
 
-The hand-off views are built by ``make handoff`` into ``build/handoff``: GDS, LEF,
-Liberty at SS and FF, the routed netlist, SPEF and the SDC of each mode. The Liberty
-views are written one corner per session, from an SDC without a driving cell, so the
-fast view carries fast clock-to-output figures and the arcs do not include our own
-port driver.
+The hand-off views are built by ``make handoff`` into ``build/handoff`` from the
+final database of the flow.
+
+================================  ==========================================================
+File                              Contents
+================================  ==========================================================
+``uls_rank.gds``                  Layout. The SRAMs are empty cells, because the PDK has no
+                                  layout for them.
+``uls_rank.lef``                  Abstract with the pins and one obstruction per layer over
+                                  the block.
+``uls_rank.v``                    Routed netlist without fill and tap cells.
+``uls_rank.spef``                 Extracted parasitics. One rule set serves both corners.
+``uls_rank_ss.lib``               Timing model at SS.
+``uls_rank_ff.lib``               Timing model at FF.
+``uls_rank.func.sdc``             Functional mode constraints.
+``uls_rank.shift.sdc``            Scan shift mode constraints.
+``manifest.txt``                  Commit of the build and SHA-256 of every file above.
+================================  ==========================================================
+
+The abstract obstructs M1 to M9 over everything the block draws, which is the whole
+outline except the 2.1 um below the first row at the south edge. Nothing can be
+routed across the block. Signal pins lie on M4 to M7 and the supply pins on M8 and M9. The
+build compares every pin of the abstract with the database and stops on any
+difference.
+
+The timing models describe the functional mode (``scan_en`` at 0) at one corner each.
+Each is written in an OpenSTA session of its own that has loaded only that corner's
+cell libraries (the SRAMs have a typical view only, which both corners use). When
+both corners are loaded in one session, the FF model receives the SS clock-to-output
+delays, which would hide hold problems at the SoC level. A model contains
+
+* setup and hold values of every input against its capturing clock,
+* clock-to-output delays, as tables over the output load,
+* the minimum and maximum insertion delay of ``core_clk`` and ``fab_clk``.
+
+The clock insertion delay is part of every clock-to-output and check value, so the
+SoC must time the block with propagated clocks. With an ideal clock, OpenSTA subtracts
+the insertion delay from these values. The models do not include our port driver
+(``BUFx2_ASAP7_75t_R`` in the SDC), the 5 fF output load or the SDC derates, because
+the SoC applies its own. An input pin's capacitance covers its wire inside the block.
+The build loads both models back into OpenSTA and fails unless the clock-to-output
+delay of ``m_topk_tvalid`` is at least 10% smaller at FF than at SS.
+
+The two SDCs are written by OpenSTA from the final database. Every port budget then
+names the register that the block's own constraints chose as its reference (the
+``-reference_pin`` of ``set_input_delay`` and ``set_output_delay``), so the files
+stand alone with the netlist and the SPEF.
 
 Placement and pins
 ------------------

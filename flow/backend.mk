@@ -30,8 +30,11 @@ REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
 $(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,4_2_repair,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/repair_timing.tcl)
 
-# 11. Global route; the lower layers give up more of their tracks
-export GRT_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+# 11. Global route. Horizontal tracks (M2, M4, M6) are what the sorter and the
+# SRAM band lack, so those layers keep the most; the worst tenth of the nets by
+# slack are spared detours.
+export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
+export GRT_CRITICAL_NETS_PCT := 10
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
 $(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)

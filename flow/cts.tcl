@@ -37,8 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# No non-default rules: double-spaced clock nets, which the delay buffers below
+# would inherit, made the global router detour the tree around the congested
+# sorter and lane channels
 repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none
 
 # The small gated trees leave leaf wires of up to 100 um, whose resistance gives
 # 120 ps of slew at SS; we buffer them before balancing
@@ -160,6 +164,26 @@ proc leaf_tap {net} {
   return [list [[[driver $net] getInst] findITerm A] $sinks]
 }
 
+# Nets from a tap up to the clock's root, through buffers and clock gates
+proc upstream_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets [$net getName]
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set inst [$source getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    if {[$inst findITerm $input] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return $nets
+}
+
 set delay_count 0
 proc delay_tap {iterm count} {
   for {set i 0} {$i < $count} {incr i} {
@@ -221,13 +245,28 @@ dict for {clock_net clock_groups} $groups {
   detailed_placement
   estimate_parasitics -placement
 
+  # Leaves nest where a repair buffer hangs below a leaf buffer. A leaf waits
+  # while one above it takes delay, since that delay reaches it too.
   for {set round 0} {$round < 10} {incr round} {
     set inserted $delay_count
+    set delayed {}
     foreach group $clock_groups {
       foreach leaf [lindex $group 1] {
-        set deficit [expr {$target - [latency [lindex $leaf 1]]}]
+        lassign $leaf tap sinks
+        set waiting 0
+        foreach net [upstream_nets $tap] {
+          if {[dict exists $delayed $net]} {
+            set waiting 1
+            break
+          }
+        }
+        if {$waiting} {
+          continue
+        }
+        set deficit [expr {$target - [latency $sinks]}]
         if {$deficit > $tolerance} {
-          delay_tap [lindex $leaf 0] [expr {max(1, int($deficit / $step))}]
+          delay_tap $tap [expr {max(1, int($deficit / $step))}]
+          dict set delayed [[[[$tap getInst] findITerm Y] getNet] getName] 1
         }
       }
     }

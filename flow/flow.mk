@@ -21,6 +21,7 @@ export RTL_FILES := $(DESIGN_FILES) flow/clock_gate.v
 # Libraries at SS; LVT comes first, so flops and clock cells are LVT
 LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
 VT_LIST ?= LVT RVT SLVT
+export MAX_SLVT_PCT := 28
 cell_libs = $(foreach vt,$(1),$(addprefix $(FLOW_DIR)/lib/asap7sc7p5t_,\
   AO_$(vt)_$(2)_nldm_211120.lib INVBUF_$(vt)_$(2)_nldm_220122.lib OA_$(vt)_$(2)_nldm_211120.lib \
   SIMPLE_$(vt)_$(2)_nldm_211120.lib SEQ_$(vt)_$(2)_nldm_220123.lib))

@@ -35,7 +35,10 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+estimate_parasitics -placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose \
+  -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT)
+write_guides $::env(RESULTS_DIR)/5_1_route.guide
 report_wire_length -global_route -summary
 
 proc timing_summary {title} {

@@ -37,6 +37,7 @@ lines += [f"{loads:>5} {direct:>6}  {name}" for loads, direct, name in (offender
 result = "PASS" if registers and not offenders else "FAIL"
 lines.append(f"Overall: {result}")
 
-open(os.path.join(env["REPORTS_DIR"], "fanout_report.txt"), "w").write("\n".join(lines) + "\n")
+report_path = env.get("FANOUT_REPORT") or os.path.join(env["REPORTS_DIR"], "fanout_report.txt")
+open(report_path, "w").write("\n".join(lines) + "\n")
 print("\n".join(lines))
 sys.exit(0 if result == "PASS" else 1)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched database: a pseudorandom sequence through every chain
 set -euo pipefail
+trap 'echo "FAIL  stopped at line $LINENO"' ERR
 database=$(realpath -m "${1:-$(dirname "$0")/../build/flow/3_4_place.odb}")
 cd "$(dirname "$0")/.."
 

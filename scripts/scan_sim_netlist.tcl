@@ -1,4 +1,4 @@
-# Verilog netlist of a placed database for the scan shift simulation
+# Verilog netlist of a stitched database, placed or routed, for the scan shift simulation
 read_db $::env(SCAN_SIM_DATABASE)
 
 # Drop macros and cells without signal pins

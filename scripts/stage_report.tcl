@@ -1,11 +1,56 @@
 # Worst register-to-register path of each pipeline stage in the lanes, sorter and merge, against a floor
 #   make stage_report, or sourced by the flow's placed timing report
+#   INPUT_DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef openroad -exit scripts/stage_report.tcl
 
 set standalone [expr {[info commands read_sdc] ne "" && [ord::get_db_block] eq "NULL"}]
 if {$standalone} {
   source flow/open.tcl
-  read_sdc $::env(SDC_FILE)
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    # Routed: extracted parasitics, and the SDC propagates the clocks once the tree is built
+    read_spef $::env(SPEF)
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set annotation_lines [split [string trim $annotation] "\n"]
+    if {![regexp {^Found (\d+) unannotated drivers} [lindex $annotation_lines 0] -> unannotated]
+        || [lsearch -regexp $annotation_lines {^Found \d+ partially unannotated drivers}] < 0} {
+      puts "FAIL  unreadable parasitic annotation report: [lindex $annotation_lines 0]"
+      exit 1
+    }
+    # Drivers with no load (CTS dummy loads, unused inputs) have no wire to extract. Any
+    # other bare driver counts; a SPEF of another netlist leaves most of them bare, and the
+    # stages would look short.
+    set nets [llength [get_nets *]]
+    set bare 0
+    foreach line [lrange $annotation_lines 1 end] {
+      set name [string trim $line]
+      if {[string match "Found *" $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+          || [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} {
+        incr bare
+      }
+    }
+    if {$bare > 0.01 * $nets} {
+      puts "FAIL  [file tail $::env(SPEF)] leaves $bare loaded drivers of $nets nets without parasitics"
+      exit 1
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    foreach clock [all_clocks] {
+      if {![get_property $clock is_propagated]} {
+        puts "FAIL  clock [get_name $clock] is not propagated"
+        exit 1
+      }
+    }
+    set parasitics "parasitics from [file tail $::env(SPEF)] ($unannotated drivers without, $bare of them loaded,\
+      $nets nets), propagated clocks"
+  } else {
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics -placement
+    set parasitics "placement parasitics, ideal clocks"
+  }
 }
 source flow/paths.tcl
 
@@ -48,6 +93,40 @@ proc stage_of {name} {
   return [lindex [split $leaf _] 0]
 }
 
+# Data arrival and launch clock pin of a path. Path delays count from the launch flop's
+# clock pin, so that a propagated clock's latency stays out.
+proc launch_of {path_end} {
+  set path [$path_end path]
+  set pins [lreverse [$path pins]]
+  set start [lsearch -exact $pins [[$path start_path] pin]]
+  if {$start < 1} {
+    error "no clock pin before [get_full_name [[$path start_path] pin]]"
+  }
+  return [list [sta::time_sta_ui [$path_end data_arrival_time]] [sta::time_sta_ui [$path_end source_clk_latency]] \
+    [lindex $pins [expr {$start - 1}]]]
+}
+
+# Latest rise of the propagated clock at a clock pin. The timer also keeps network delays
+# for an ideal clock, which paths do not use, so this applies to propagated clocks only.
+proc clock_arrival {pin} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock eq $::env(STAGE_CLOCK)} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "no $::env(STAGE_CLOCK) arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
 set stages [dict create]
 foreach register [all_registers -edge_triggered] {
   set name [string map {\\ {}} [get_full_name $register]]
@@ -58,8 +137,12 @@ foreach register [all_registers -edge_triggered] {
   dict lappend stages "$unit [stage_of $name]" [get_pins -of_objects $register -filter "name==D"]
 }
 
-set lines [list "Stage floor: $::env(STAGE_FLOOR_PCT)% of [get_name [get_clocks $::env(STAGE_CLOCK)]]'s\
-  [format %.0f $period] ps = [format %.0f $floor] ps of path delay, register to register"]
+set lines {}
+if {[info exists parasitics]} {
+  lappend lines "Stage report of [file tail $::env(INPUT_DB)] at SS, $parasitics"
+}
+lappend lines "Stage floor: $::env(STAGE_FLOOR_PCT)% of [get_name [get_clocks $::env(STAGE_CLOCK)]]'s\
+  [format %.0f $period] ps = [format %.0f $floor] ps of path delay, register to register"
 lappend lines [format "%-16s %-14s %6s %8s %8s %5s %6s  %s" unit stage result delay slack cells fanout "worst path"]
 # Flops only: the SRAMs count as registers to the timer
 set pass 1
@@ -69,16 +152,32 @@ foreach register [all_registers -edge_triggered] {
     lappend starts $register
   }
 }
+
+# With propagated clocks the worst slack need not be the longest path, so the longest of
+# a stage's ten worst endpoints counts. Clock arrivals come last: any query of the timer
+# frees the path ends.
+set propagated [get_property [get_clocks $::env(STAGE_CLOCK)] is_propagated]
 foreach key [lsort [dict keys $stages]] {
   lassign $key unit stage
   set paths [find_timing_paths -path_delay max -from $starts -to [dict get $stages $key] \
-    -group_path_count 1 -sort_by_slack]
+    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     lappend lines [format "%-16s %-14s %6s %8s %8s %5s %6s  %s" $unit $stage aside - - - - \
       "no register-to-register path (ports or SRAM only)"]
     continue
   }
-  lassign [path_summary [lindex $paths 0]] slack delay start end cells fanout
+  set candidates [lmap path_end $paths {concat [launch_of $path_end] [list [path_summary $path_end]]}]
+  set delay -1
+  foreach candidate $candidates {
+    lassign $candidate arrival latency clock_pin summary
+    if {$propagated} {
+      set latency [clock_arrival $clock_pin]
+    }
+    if {$arrival - $latency > $delay} {
+      set delay [expr {$arrival - $latency}]
+      lassign $summary slack summary_delay start end cells fanout
+    }
+  }
   if {$stage in $aside} {
     set result aside
   } elseif {$delay >= $floor} {
@@ -90,10 +189,18 @@ foreach key [lsort [dict keys $stages]] {
   lappend lines [format "%-16s %-14s %6s %8.1f %8.1f %5d %6d  %s -> %s" \
     $unit $stage $result $delay $slack $cells $fanout $start $end]
 }
+if {![dict size $stages]} {
+  lappend lines "No registers found in [join $units {, }]"
+  set pass 0
+}
 lappend lines "Aside: [join $aside {, }] (SRAM capture and sweep parameter copies are no pipeline stages)"
 lappend lines "Overall: [expr {$pass ? "PASS" : "FAIL"}]"
 
-set file [open $::env(REPORTS_DIR)/stage_report.txt w]
+if {[info exists ::env(STAGE_REPORT)]} {
+  set file [open $::env(STAGE_REPORT) w]
+} else {
+  set file [open $::env(REPORTS_DIR)/stage_report.txt w]
+}
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]

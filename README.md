@@ -65,7 +65,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11 with pytest, and the ASAP7 plat
 of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command is `make ci`. It runs the model's tests, the bench and mutants
-through `signoff run --only lock,design,bench,mutants`, the four-state reset
+through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
 simulation in Icarus, the flow through detailed placement, the floorplan, scan and
 placement checks, the scan shift simulation, and `signoff run --early` on the placed
 database. `.ci/run` installs what it needs and calls it.

@@ -292,13 +292,21 @@ register tree, since a separate macro tree clocks them far from their flops and 
 hold buffers. fab_clk feeds only the two bus columns, balanced to each other because
 both sit on port paths.
 
+The global router gives the clock layers (M4 to M7) only to tree nets that drive no
+register. Leaf nets route like data on M2 and up and detour where the lane channels
+are crowded, so leaf clusters are kept within 25 um and clock-gate clusters within
+60 um. The gated branches are balanced with delay buffers to a high quantile of the
+leaf latencies.
+
 Scan
 ----
 
 Every flop is a scan flop (SDFH, which has only QN, so the chains invert). The twelve
 chains never mix clock domains. Ten carry core flops and two the bus (528 each), split
 from the synthesized counts so that the longest chain is as short as possible, and
-stitched by location after cloning. No chain ends on a synchronizer's first stage.
+stitched by location after cloning. Within a chain the flops of one clock gate follow
+each other, because a shift path between two gated branches needs hold buffers for
+their skew. No chain ends on a synchronizer's first stage.
 
 Flow
 ----

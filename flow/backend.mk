@@ -9,6 +9,10 @@ export FAST_LIBS ?= $(call cell_libs,$(VT_LIST),FF)
 # 9. Clock trees
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_WIRE_LENGTH := 40
+export CTS_CLUSTER_SIZE := 16
+export CTS_CLUSTER_DIAMETER := 25
+export CTS_GATE_CLUSTER_SIZE := 4
+export CTS_GATE_CLUSTER_DIAMETER := 60
 export CTS_WIRE_LAYER := M5
 export MIN_CLOCK_LAYER := M4
 export MACRO_CLOCK_PIN := clk
@@ -31,10 +35,8 @@ $(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_L
 	$(call run_stage,4_2_repair,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/repair_timing.tcl)
 
 # 11. Global route. Horizontal tracks (M2, M4, M6) are what the sorter and the
-# SRAM band lack, so those layers keep the most; the worst tenth of the nets by
-# slack are spared detours.
+# SRAM band lack, so those layers keep the most.
 export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
-export GRT_CRITICAL_NETS_PCT := 10
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
 $(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)

@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # sorter and lane channels
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -apply_ndr none
 
 # The small gated trees leave leaf wires of up to 100 um, whose resistance gives
 # 120 ps of slew at SS; we buffer them before balancing

@@ -34,10 +34,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pin_access
-estimate_parasitics -placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose \
-  -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT)
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 write_guides $::env(RESULTS_DIR)/5_1_route.guide
 report_wire_length -global_route -summary
 
@@ -68,10 +65,16 @@ set report [open $::env(REPORTS_DIR)/5_1_global_route.txt w]
 puts $report [timing_summary "After global route, global-route parasitics, scan_en free"]
 puts $report ""
 flush $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 -format full_clock_expanded > $::env(REPORTS_DIR)/5_1_global_route_paths_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 -format full_clock_expanded >> $::env(REPORTS_DIR)/5_1_global_route_paths_before.txt
+write_db [file rootname $::env(OUTPUT_DB)]_unrepaired.odb
 
-# Repair on the routed estimate; moved and new cells are routed again
+# Repair on the routed estimate; moved and new cells are routed again. Setup
+# repair is left out: on the first routed estimate it made no progress in 30
+# minutes on 528 endpoints.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

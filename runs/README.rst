@@ -48,6 +48,26 @@ by 10%, so every SRAM path figure is an estimate.
      - not routed
      - 82,811 cells
 
+   * - `global_route`_
+     - ``f4c623e``, repaired database of ``clock_tree``
+     - global route
+     - -306.4 / +113.1
+     - -61,819.0 (660 endpoints)
+     - -147.2 SS, -142.7 FF
+     - 0 after 13 extra rounds
+     - not routed
+     - 82,811 cells
+   * - `global_route`_
+     - chains by clock gate, tree clusters of 25 and 60 um
+     - global route
+     - -245.1 / +150.7
+     - -33,370.5 (498 endpoints)
+     - -155.1 SS, -147.1 FF
+     - 0 after 12 extra rounds
+     - not routed
+     - 77,799 cells
+
+.. _global_route: global_route.rst
 .. _trial_synthesis: trial_synthesis.rst
 .. _clock_tree: clock_tree.rst
 .. _first_placement: first_placement.rst

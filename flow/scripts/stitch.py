@@ -35,6 +35,22 @@ def source_port(net):
     return None
 
 
+def clock_gate(inst):
+    """The clock gate that clocks a flop, or None on the free tree."""
+    net = inst.findITerm("CLK").getNet()
+    while net:
+        pin = driver(net)
+        if pin is None:
+            return None
+        source = pin.getInst()
+        if source.getMaster().getName().startswith("ICG"):
+            return source.getName()
+        if not is_repeater(source):
+            return None
+        net = next(term.getNet() for term in source.getITerms() if term.isInputSignal())
+    return None
+
+
 def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
@@ -79,6 +95,8 @@ def split(units, parts):
 
 def serpentine(units, stripe):
     """Order units in stripes across the group's longer side, alternating direction."""
+    if not units:
+        return []
     points = [centre(unit[0]) for unit in units]
     xs, ys = [p[0] for p in points], [p[1] for p in points]
     along = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
@@ -100,7 +118,15 @@ for clock, count in zip(env["SCAN_CLOCKS"].split(), map(int, env["SCAN_CHAIN_COU
     units = [[flop, first_stages[flop]] if flop in first_stages else [flop] for flop in flops if flop not in followers]
     groups = split(units, count)
     groups.sort(key=lambda group: sum(centre(unit[0])[0] for unit in group) / len(group))
-    chains += [(clock, serpentine(group, stripe)) for group in groups]
+    # Within a chain, the flops of one clock gate follow each other. Shift paths
+    # between gated and free branches of the tree need hold buffers, and in
+    # placement order they made up over half of all hold buffers.
+    for group in groups:
+        gates = {}
+        for unit in group:
+            gates.setdefault(clock_gate(unit[0]), []).append(unit)
+        ordered = sorted(gates.values(), key=lambda units: sum(centre(unit[0])[0] for unit in units) / len(units))
+        chains.append((clock, [flop for units in ordered for flop in serpentine(units, stripe)]))
 if domains:
     raise SystemExit(f"flops on no scan clock: {', '.join(str(key) for key in domains)}")
 

@@ -12,25 +12,31 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed placement
-are in place and pass in CI. The clock tree and repair stages have run once
-(`flow/backend.mk`, not yet part of `make`). The design is **not signed off**: routing,
-GDS and the full sign-off run are still to come, and the RTL is not frozen yet. The
-figures below come from commit `2915c94` (run `first_placement` in `runs/`) unless
-the table says otherwise.
+The RTL, the reference model, the testbench and the flow through global route are in
+place, and `make ci` passes. The design is **not signed off**. Global route finds room
+everywhere, but timing on its parasitics misses by about 245 ps (setup) and 155 ps
+(hold), so detailed routing, GDS and the full sign-off run have not started
+(`runs/global_route.rst` gives the causes). The RTL is not frozen yet. The stages
+after global route, the routed checks, `make signoff` and `make handoff` are written
+and have run only on earlier databases. Figures below come from commit `2915c94` (run
+`first_placement` in `runs/`) unless the table says otherwise.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
 | core_clk setup slack at SS | 850 MHz, 0 ps | +21.7 ps placed, ideal clocks | first_placement |
 | fab_clk setup slack at SS | 1.0 GHz, 0 ps | +162.5 ps placed, ideal clocks | first_placement |
-| core_clk setup after the clock tree | 0 ps | +10.9 ps, placement parasitics | clock_tree |
-| Hold at SS and FF | 0 ps | +14.1 ps SS, +3.8 ps FF after the tree, placement parasitics | clock_tree |
+| core_clk setup after the clock tree | 0 ps | +10.5 ps, placement parasitics | global_route |
+| Hold at SS and FF | 0 ps | +12.9 ps SS, +4.1 ps FF after the tree, placement parasitics | global_route |
+| core_clk setup at global route | 0 ps | -245.1 ps SS (498 endpoints) | global_route |
+| Hold at global route | 0 ps | -155.1 ps SS, -147.1 ps FF | global_route |
+| Routing overflow | none | 0 after 12 extra rounds, 30.15% used | global_route |
+| Routed timing, DRC, LVS, IR, power | as specified | not run | none |
 | Scan shift at 100 MHz | 0 ps | not timed yet | none |
 | Uncertainty, derates, port budgets | as specified | in the SDC of each mode | `signoff run --early`: sdc pass |
 | Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | bench, `test=workload` |
 | Last read to sorted batch | at most 18 cycles | 9 cycles | RTL localparams, unit benches |
 | Batch merge | within 4 cycles | 2 cycles | sorter unit bench |
-| SLVT share | at most 28% | 0% placed | first_placement |
+| SLVT share | at most 28% | 0.1% after repair (77,799 cells) | global_route |
 | Outline | 1.3:1 at 54% | 1.300:1 at 53.92% | `scripts/check_floorplan.py` |
 | Pins | bus west and east in bit order, streams north | as specified | `scripts/check_floorplan.py` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 set | `scripts/check_floorplan.py` |
@@ -38,25 +44,29 @@ the table says otherwise.
 | Register fanout | at most 24 loads | 24 at most placed, 33 clones | `scripts/fanout_report.py` |
 | Full scan | 12 chains, clock gating | 12 chains of 528 to 718 flops flushed, 84 ICGs | `scripts/scan_sim.sh` on the placed netlist |
 | Static IR drop | at most 3% per rail | not run | none |
-| Cells | about 50,000 (estimate) | 68,639 synthesized, 70,263 placed | first_placement |
+| Cells | about 50,000 (estimate) | 68,639 synthesized, 70,263 placed, 77,799 after the tree and repair | first_placement, global_route |
 | Bench, mutants | pass | 12 runs pass; mutants 28 of 30, control 20 of 20 | CI |
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | `signoff run --only coverage` |
 
 ## Open items
 
-- Routing, GDS, the hand-off views and the full sign-off run. The back-half stages in
-  `flow/backend.mk` are incomplete (detailed route and final stage scripts missing).
+- Timing at global route misses by about 245 ps setup and 155 ps hold. Long nets and
+  the tree's leaf nets detour in the lane channels beside the back-to-back queue banks
+  1 and 2, and the router gives the clock layers only to tree nets that drive no
+  register (`runs/global_route.rst`). Setup repair at global route made no progress
+  in 30 minutes. Detailed routing waits for this.
+- Detailed route, fill, GDS, the hand-off views, the routed checks and the full
+  sign-off run (`make signoff`) have not run on this design. `signoff/pending` has no
+  rows yet, because the full run has not been made.
 - Synthesis gives 68,639 cells, about 40% over the estimate, mostly in the
   sorter, merge and update pass. Four lanes were kept although two would land nearer
   50,000 cells by the plan's rule; `runs/trial_synthesis.rst` gives the reasons, and
   the decision waits for the next review of the plan.
-- The SLVT, IR and routed stage checks are not written yet. The four-state reset
-  simulation (`scripts/reset_sim.sh`) runs on the RTL only, and the scan shift
-  simulation (`scripts/scan_sim.sh`) on the placed netlist without delays; both are
-  in CI.
 - The `pass_pause` case depends on the cycle in which a grant's last beat arrives, so
   it holds only without random gaps (`tests/cases/README.rst`).
 - Two mutants survive that cannot change any output (`tests/cases/README.rst`).
+- The session setup and timing summary procedures repeat across the back-end stage
+  scripts.
 
 ## Using it
 
@@ -73,6 +83,10 @@ database. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
+| `make cts`, `make repair`, `make groute`, `make route`, `make final`, `make gds` | back-end stages into `build/flow` |
+| `make signoff` | the flow to GDS, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
+| `make routed-checks` | design report (utilization, SLVT share), stage and fanout reports, reset and scan simulations on the final database and netlist |
+| `make handoff` | GDS, LEF, netlist, SPEF, mode SDCs and Liberty at SS and FF into `build/handoff` |
 | `make ci` | everything that CI runs |
 | `make picture` | the layout picture in `doc/images` |
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |

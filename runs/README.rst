@@ -66,6 +66,15 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 after 12 extra rounds
      - not routed
      - 77,799 cells
+   * - `global_route`_
+     - the same, resistance-aware routing
+     - global route
+     - -50.3 / +150.0
+     - -4,188.6 (244 endpoints)
+     - -7.8 SS, +0.2 FF
+     - 0 after 12 extra rounds
+     - not routed
+     - 77,799 cells
 
 .. _global_route: global_route.rst
 .. _trial_synthesis: trial_synthesis.rst

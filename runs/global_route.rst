@@ -5,7 +5,7 @@ The repaired database of ``clock_tree`` was rebuilt from ``f4c623e`` (every figu
 of that record came out the same) and routed globally on M2 to M7. Routing found
 space everywhere, but timing on the global-route parasitics was far from met, so
 detailed routing was not started. This record gives the causes and the changes
-that followed.
+that brought the routed estimate to -50.3 ps setup and -7.8 ps hold.
 
 First global route
 ------------------
@@ -72,7 +72,9 @@ placement, repair_design -max_wire_length  over 27     -58.4 placed,     -      
 scan chains ordered by clock gate          11          -258.6            -88.1 /     79,433
                                                                          -85.6
 chains by clock gate and tree clusters     12          -245.1            -155.1 /    77,799
-of 25 and 60 um (``make groute``)                                        -147.1
+of 25 and 60 um                                                          -147.1
+the same, resistance-aware routing         12          -50.3             -7.8 /      77,799
+(``make groute``)                                                        +0.2
 =========================================  ==========  ================  ==========  =========
 
 Ordering each chain by clock gate cut the failing hold endpoints after the tree
@@ -92,6 +94,16 @@ the next one sees 117 ps of wire delay. The hold misses shrank in number and tot
 (710 endpoints and -22,811 ps at FF, from 1,287 and -45,291 ps) but not at the worst.
 Setup still loses about 200 ps on long lane-to-sorter nets.
 
+The router's resistance-aware layer assignment then put the long nets and the tree
+nets on the upper layers, where M4 to M7 have about half the resistance of M2 and
+M3. On the same database the routed estimate improved to -50.3 ps setup (244
+endpoints, TNS -4,188.6 ps), -7.8 ps hold at SS (one endpoint) and +0.2 ps at FF,
+with 799,433 um of wire and 29.60% of the resources used::
+
+    slow   setup  core_clk       -50.3     -4188.6      244
+    slow   hold   core_clk        -7.8        -7.8        1
+    fast   hold   core_clk         0.2         0.0        0
+
 Changes
 -------
 
@@ -100,17 +112,18 @@ Changes
 * ``flow/cts.tcl``: leaf clusters of at most 16 sinks within 25 um, and clock-gate
   clusters of 4 within 60 um (the builder had chosen 50 um leaves and 176 um gate
   clusters), so that leaf nets stay short where they detour.
-* ``flow/global_route.tcl``: no pin access (the router's own runs it again) and no
-  critical nets; the database and the worst paths are written before repair, and
-  setup repair is left out of this stage until it can finish.
+* ``flow/global_route.tcl``: resistance-aware routing, no pin access (the
+  detailed router runs its own) and no critical nets. The database and the worst
+  paths are written before repair, and setup repair is left out of this stage,
+  because on the first estimate it made no progress in 30 minutes.
 
 Next
 ----
 
-The detours come from crowding in the lane channels, so the next step is there: move
-the update pass out of the channels or split the back-to-back queue banks, and give
-the tree nets a route before the data. Global route is judged again before any
-detailed routing.
+Timing at global route is now near the target, so the next run goes on to detailed
+routing, and the remaining setup misses (lane to sorter) are repaired on the routed
+database. The crowding in the lane channels stays, and the router still detours
+there.
 
 Not done
 --------

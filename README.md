@@ -13,13 +13,14 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 ## Status
 
 The RTL, the reference model, the testbench and the flow through global route are in
-place, and `make ci` passes. The design is **not signed off**. Global route finds room
-everywhere, but timing on its parasitics misses by about 245 ps (setup) and 155 ps
-(hold), so detailed routing, GDS and the full sign-off run have not started
-(`runs/global_route.rst` gives the causes). The RTL is not frozen yet. The stages
-after global route, the routed checks, `make signoff` and `make handoff` are written
-and have run only on earlier databases. Figures below come from commit `2915c94` (run
-`first_placement` in `runs/`) unless the table says otherwise.
+place, and `make ci` passes. The design is **not signed off**. Global route of the
+repaired database has no overflow, and timing on its parasitics misses by 50.3 ps
+(setup, 244 endpoints) and 7.8 ps (hold, one endpoint). Detailed routing, GDS and the
+full sign-off run have not run yet (`runs/global_route.rst`). The RTL is not frozen
+yet. The stages after global route, the routed checks, `make signoff` and
+`make handoff` are written and have run only on earlier databases. Figures below come
+from commit `2915c94` (run `first_placement` in `runs/`) unless the table says
+otherwise.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
@@ -27,9 +28,9 @@ and have run only on earlier databases. Figures below come from commit `2915c94`
 | fab_clk setup slack at SS | 1.0 GHz, 0 ps | +162.5 ps placed, ideal clocks | first_placement |
 | core_clk setup after the clock tree | 0 ps | +10.5 ps, placement parasitics | global_route |
 | Hold at SS and FF | 0 ps | +12.9 ps SS, +4.1 ps FF after the tree, placement parasitics | global_route |
-| core_clk setup at global route | 0 ps | -245.1 ps SS (498 endpoints) | global_route |
-| Hold at global route | 0 ps | -155.1 ps SS, -147.1 ps FF | global_route |
-| Routing overflow | none | 0 after 12 extra rounds, 30.15% used | global_route |
+| core_clk setup at global route | 0 ps | -50.3 ps SS (244 endpoints) | global_route |
+| Hold at global route | 0 ps | -7.8 ps SS (1 endpoint), +0.2 ps FF | global_route |
+| Routing overflow | none | 0 after 12 extra rounds, 29.60% used | global_route |
 | Routed timing, DRC, LVS, IR, power | as specified | not run | none |
 | Scan shift at 100 MHz | 0 ps | not timed yet | none |
 | Uncertainty, derates, port budgets | as specified | in the SDC of each mode | `signoff run --early`: sdc pass |
@@ -50,11 +51,11 @@ and have run only on earlier databases. Figures below come from commit `2915c94`
 
 ## Open items
 
-- Timing at global route misses by about 245 ps setup and 155 ps hold. Long nets and
-  the tree's leaf nets detour in the lane channels beside the back-to-back queue banks
-  1 and 2, and the router gives the clock layers only to tree nets that drive no
-  register (`runs/global_route.rst`). Setup repair at global route made no progress
-  in 30 minutes. Detailed routing waits for this.
+- Timing at global route misses by 50.3 ps setup on lane-to-sorter paths and 7.8 ps
+  hold. Long nets and the tree's leaf nets still detour in the lane channels beside
+  the back-to-back queue banks 1 and 2 (`runs/global_route.rst`). Setup repair at
+  global route made no progress in 30 minutes on the first estimate and is left out
+  of the stage.
 - Detailed route, fill, GDS, the hand-off views, the routed checks and the full
   sign-off run (`make signoff`) have not run on this design. `signoff/pending` has no
   rows yet, because the full run has not been made.

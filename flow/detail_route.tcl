@@ -1,9 +1,11 @@
 # Detailed route on the global-route guides; a run that does not converge stops here
 read_db $::env(INPUT_DB)
 
-# The router reads no set_routing_layers, so M8 and M9 are kept for the grid here
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt
+# M8 and M9 stay with the grid
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt
 
 set violations [drt::detailed_route_num_drvs]
 set report [open $::env(REPORTS_DIR)/5_2_route.txt w]

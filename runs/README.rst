@@ -69,9 +69,9 @@ by 10%, so every SRAM path figure is an estimate.
    * - `global_route`_
      - the same, resistance-aware routing
      - global route
-     - -50.3 / +150.0
+     - -50.3 / +150.0, -70.4 after the stage's repair
      - -4,188.6 (244 endpoints)
-     - -7.8 SS, +0.2 FF
+     - -7.8 SS, +0.2 FF; -19.2 FF after repair
      - 0 after 12 extra rounds
      - not routed
      - 77,799 cells

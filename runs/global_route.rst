@@ -104,6 +104,13 @@ with 799,433 um of wire and 29.60% of the resources used::
     slow   hold   core_clk        -7.8        -7.8        1
     fast   hold   core_clk         0.2         0.0        0
 
+The stage then repairs design rules (384 buffers on 233 slew misses) and hold
+(271 buffers, 10 ps margin) and routes the changed nets again. After that the
+estimate reads -70.4 ps setup (239 endpoints), -8.6 ps hold at SS and -19.2 ps at FF
+(59 endpoints). The incremental route seems to lose part of the resistance-aware
+assignment, since hold repair had closed every endpoint before it. The stage took
+1,357 s on four threads.
+
 Changes
 -------
 
@@ -124,6 +131,10 @@ Timing at global route is now near the target, so the next run goes on to detail
 routing, and the remaining setup misses (lane to sorter) are repaired on the routed
 database. The crowding in the lane channels stays, and the router still detours
 there.
+
+A first start of detailed routing stopped at once with ``[ERROR DRT-0509]
+-bottom_routing_layer is deprecated``, so ``flow/detail_route.tcl`` bounds the layers
+with ``set_routing_layers`` again.
 
 Not done
 --------

@@ -15,7 +15,8 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 The RTL, the reference model, the testbench and the flow through global route are in
 place, and `make ci` passes. The design is **not signed off**. Global route of the
 repaired database has no overflow, and timing on its parasitics misses by 50.3 ps
-(setup, 244 endpoints) and 7.8 ps (hold, one endpoint). Detailed routing, GDS and the
+(setup, 244 endpoints) and 7.8 ps (hold, one endpoint), and after the stage's own
+repair and incremental route by 70.4 ps and 19.2 ps (FF). Detailed routing, GDS and the
 full sign-off run have not run yet (`runs/global_route.rst`). The RTL is not frozen
 yet. The stages after global route, the routed checks, `make signoff` and
 `make handoff` are written and have run only on earlier databases. Figures below come
@@ -28,8 +29,8 @@ otherwise.
 | fab_clk setup slack at SS | 1.0 GHz, 0 ps | +162.5 ps placed, ideal clocks | first_placement |
 | core_clk setup after the clock tree | 0 ps | +10.5 ps, placement parasitics | global_route |
 | Hold at SS and FF | 0 ps | +12.9 ps SS, +4.1 ps FF after the tree, placement parasitics | global_route |
-| core_clk setup at global route | 0 ps | -50.3 ps SS (244 endpoints) | global_route |
-| Hold at global route | 0 ps | -7.8 ps SS (1 endpoint), +0.2 ps FF | global_route |
+| core_clk setup at global route | 0 ps | -50.3 ps SS (244 endpoints), -70.4 ps after the stage's repair | global_route |
+| Hold at global route | 0 ps | -7.8 ps SS, +0.2 ps FF; -8.6 ps SS, -19.2 ps FF (59 endpoints) after repair | global_route |
 | Routing overflow | none | 0 after 12 extra rounds, 29.60% used | global_route |
 | Routed timing, DRC, LVS, IR, power | as specified | not run | none |
 | Scan shift at 100 MHz | 0 ps | not timed yet | none |
@@ -52,7 +53,8 @@ otherwise.
 ## Open items
 
 - Timing at global route misses by 50.3 ps setup on lane-to-sorter paths and 7.8 ps
-  hold. Long nets and the tree's leaf nets still detour in the lane channels beside
+  hold, and after the stage's repair and incremental route by 70.4 ps and 19.2 ps
+  (FF), which suggests that the incremental route loses the resistance-aware layers. Long nets and the tree's leaf nets still detour in the lane channels beside
   the back-to-back queue banks 1 and 2 (`runs/global_route.rst`). Setup repair at
   global route made no progress in 30 minutes on the first estimate and is left out
   of the stage.

@@ -4,7 +4,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-.PHONY: synth floorplan place cts repair groute route final gds handoff clean
+.PHONY: synth floorplan place cts repair groute route eco final gds handoff clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -20,6 +20,8 @@ groute: $(GLOBAL_ROUTE_DB)
 
 route: $(ROUTE_DB)
 
+eco: $(ECO_DB)
+
 final: $(FINAL_DB) $(FINAL_REPORTS)
 
 gds: $(FINAL_GDS)
@@ -33,7 +35,7 @@ clean:
 SIGNOFF_CONFIG := signoff/uls_rank.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff model-test bench-check reset-sim early placed-check scan-sim picture ci
+.PHONY: signoff model-test bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
 # Full sign-off from a clean checkout: the flow to GDS, the command, then our own
 # checks on the routed design; every part runs, and any failure fails the target
@@ -89,5 +91,10 @@ scan-sim: place
 
 picture: place
 	openroad -python -no_splash -exit scripts/layout_picture.py $(PLACE_DB) doc/images/placed.png
+
+PYTHON_EXE ?= python3
+
+routed-picture: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
 ci: model-test bench-check reset-sim placed-check scan-sim early

@@ -31,7 +31,7 @@ export SETUP_MARGIN := 10
 export HOLD_MARGIN := 10
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
 
-$(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,4_2_repair,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/repair_timing.tcl)
 
 # 11. Global route. Horizontal tracks (M2, M4, M6) are what the sorter and the
@@ -39,25 +39,34 @@ $(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_L
 export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
-$(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,5_1_global_route,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 
 # 12. Detailed route
 export DRT_END_ITERATION := 64
 ROUTE_DB := $(FLOW_DIR)/5_2_route.odb
 
-$(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl
+$(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 	$(call run_stage,5_2_route,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-# 13. Fill, final views and final timing in both modes
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# 13. Timing repair on the routed design as an ECO: threshold-voltage swaps and
+# footprint-matched sizing for setup, then design rules and hold by buffers,
+# placed and routed incrementally
+export ECO_SETUP_MOVES := vt_swap,sizeup_match
+ECO_DB := $(FLOW_DIR)/5_3_eco.odb
+
+$(ECO_DB): $(ROUTE_DB) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_stage,5_3_eco,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
+
+# 14. Fill, final views and final timing in both modes
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_SPEF := $(FLOW_DIR)/6_final.spef
 SHIFT_SDC := constraints/uls_rank.shift.sdc
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_REPORTS := $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt
 
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(FINAL_DB): $(ECO_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,6_1_final,INPUT_DB=$< OUTPUT_DB=$@ MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/final.tcl)
 
 # The functional report, the DEF, the netlist and the SPEF come with the database
@@ -89,4 +98,4 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
 backend_times:
-	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)
+	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_eco 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)

@@ -11,8 +11,9 @@ set violations [drt::detailed_route_num_drvs]
 set report [open $::env(REPORTS_DIR)/5_2_route.txt w]
 puts $report "Router violations after the last iteration: $violations"
 close $report
-report_wire_length -detailed_route -summary >> $::env(REPORTS_DIR)/5_2_route.txt
-report_design_area >> $::env(REPORTS_DIR)/5_2_route.txt
+source flow/timing_report.tcl
+append_report $::env(REPORTS_DIR)/5_2_route.txt report_wire_length -detailed_route -summary
+append_report $::env(REPORTS_DIR)/5_2_route.txt report_design_area
 
 if {$violations > 0} {
   write_db [file rootname $::env(OUTPUT_DB)]_unconverged.odb

@@ -3,14 +3,7 @@
 # times the final database again from its SPEF.
 
 read_db $::env(INPUT_DB)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
+source flow/session.tcl
 set block [ord::get_db_block]
 
 if {[info exists ::env(OUTPUT_DB)]} {
@@ -61,45 +54,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set mode [lindex [split [file tail $::env(MODE_SDC)] .] end-1]
 
-proc timing_summary {title} {
-  set lines [list $title [format "%-6s %-6s %-10s %9s %11s %8s" corner check clock wns tns failing]]
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      foreach clock {core_clk fab_clk} {
-        # Each search frees the path ends of the one before
-        set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $check -scenes $corner \
-          -path_group $clock] 0] slack]]
-        set failing [find_timing_paths -path_delay $check -scenes $corner -path_group $clock \
-          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-        set tns 0.0
-        foreach path_end $failing {
-          set tns [expr {$tns + [sta::time_sta_ui [$path_end slack]]}]
-        }
-        lappend lines [format "%-6s %-6s %-10s %9.1f %11.1f %8d" $corner \
-          [expr {$check eq "max" ? "setup" : "hold"}] $clock $worst $tns [llength $failing]]
-      }
-    }
-  }
-  return [join $lines "\n"]
-}
-
-proc vt_summary {} {
-  set flavours [dict create L 0 R 0 SL 0]
-  set total 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-      continue
-    }
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
-      dict incr flavours $flavour
-      incr total
-    }
-  }
-  return [format "Cells %d: LVT %d (%.1f%%), RVT %d (%.1f%%), SLVT %d (%.1f%%)" $total \
-    {*}[concat {*}[lmap flavour {L R SL} {list [dict get $flavours $flavour] \
-      [expr {100.0 * [dict get $flavours $flavour] / $total}]}]]]
-}
+source flow/timing_report.tcl
 
 # Flops that no clock edge reaches: OpenSTA passes no rising edge through a
 # clock gate whose enable is held at 1, as in the shift mode, so those flops
@@ -129,7 +84,7 @@ if {$mode eq "shift"} {
   puts $report [timing_summary "Shift mode with scan_en held on the flops' SE pins only, clock gates passing"]
 }
 close $report
-report_design_area >> $path
+append_report $path report_design_area
 foreach corner {slow fast} {
   set channel [open $path a]
   puts $channel "\nClock latency and skew, $corner corner"

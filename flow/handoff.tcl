@@ -96,14 +96,7 @@ switch $step {
 
   sdc {
     read_db $::env(INPUT_DB)
-    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-      read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-      read_liberty -corner fast $lib
-    }
+    source flow/session.tcl
     read_spef -corner slow $::env(FINAL_SPEF)
     read_spef -corner fast $::env(FINAL_SPEF)
 

@@ -335,6 +335,17 @@ least 55% of the period), the fanout report (at most 24 loads on any register in
 lanes, sorter and merge), a scan shift simulation through every chain, and a
 four-state reset simulation.
 
+RTL freeze
+----------
+
+The RTL is frozen at the sources that ``7f76b2d`` last changed under ``rtl/``. The
+first full pass to GDS and sign-off (``runs/routed_design.rst``) called for no RTL
+change: its setup misses after routing (lane to sorter, 54 ps) close by
+threshold-voltage swaps on the routed database, and its other open items (hold on
+the scan inputs, port skew, slew on routed nets) lie in the layout and the flow.
+Bench, gate simulation, equivalence, rtl, structure and crossings passed on it. From here on a change under ``rtl/`` needs a reason from a
+report, a review or a failing test, and its commit names that reason.
+
 Risks
 -----
 

@@ -50,8 +50,9 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 	$(call run_stage,5_2_route,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 # 13. Timing repair on the routed design as an ECO: threshold-voltage swaps and
-# footprint-matched sizing for setup, then design rules and hold by buffers,
-# placed and routed incrementally
+# footprint-matched sizing for setup, then design rules and hold by buffers, and
+# the design routed again. Not yet in the chain to the final database: its
+# detailed route has not converged in a run yet (runs/routed_design.rst).
 export ECO_SETUP_MOVES := vt_swap,sizeup_match
 ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 
@@ -66,7 +67,7 @@ SHIFT_SDC := constraints/uls_rank.shift.sdc
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_REPORTS := $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt
 
-$(FINAL_DB): $(ECO_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(FINAL_DB): $(ROUTE_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,6_1_final,INPUT_DB=$< OUTPUT_DB=$@ MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/final.tcl)
 
 # The functional report, the DEF, the netlist and the SPEF come with the database

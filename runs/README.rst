@@ -76,6 +76,17 @@ by 10%, so every SRAM path figure is an estimate.
      - not routed
      - 77,799 cells
 
+   * - `routed_design`_
+     - this record's flow, global-route database of ``b252acd``
+     - GDS and the whole sign-off run
+     - -54.3 / +161.5 (+10.1 after the ECO's swaps, not routed)
+     - -2,819.9 (134 endpoints)
+     - -35.7 SS, -23.2 TT, -18.2 FF (scan inputs)
+     - 0; detailed route 0 violations
+     - 0 beyond stock rules
+     - 77,799 cells, 57.35%
+
+.. _routed_design: routed_design.rst
 .. _global_route: global_route.rst
 .. _trial_synthesis: trial_synthesis.rst
 .. _clock_tree: clock_tree.rst

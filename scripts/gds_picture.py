@@ -41,18 +41,25 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-index = view.load_layout(gds_path, True)
-view.clear_layers()
-for name, number, colour in METALS:
-    props = lay.LayerPropertiesNode()
-    props.source = f"{number}/0@{index + 1}"
-    props.name = name
-    props.fill_color = int(colour[1:], 16)
-    props.frame_color = int(colour[1:], 16)
-    props.dither_pattern = 1
-    props.transparent = True
-    props.width = 0
-    view.insert_layer(view.end_layers(), props)
+view.load_layout(gds_path, True)
+colours = {number: int(colour[1:], 16) for _, number, colour in METALS}
+shown = 0
+it = view.begin_layers()
+while not it.at_end():
+    node = it.current().dup()
+    if node.source_layer in colours and node.source_datatype == 0:
+        node.fill_color = colours[node.source_layer]
+        node.frame_color = colours[node.source_layer]
+        node.dither_pattern = 1
+        node.transparent = True
+        node.visible = True
+        shown += 1
+    else:
+        node.visible = False
+    view.set_layer_properties(it, node)
+    it.next()
+if shown == 0:
+    sys.exit(f"{gds_path}: no metal layer to show")
 view.max_hier()
 view.zoom_fit()
 box = top.dbbox()

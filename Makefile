@@ -50,8 +50,9 @@ signoff: $(FINAL_GDS) $(FINAL_REPORTS)
 
 # Our own checks on the routed design
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
-.PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final
-routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final
+.PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final \
+  port-skew clone-record
+routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew
 
 design-report: $(FINAL_DB)
 	$(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
@@ -69,6 +70,18 @@ reset-sim-final: $(FINAL_NETLIST)
 
 scan-sim-final: $(FINAL_DB)
 	SCAN_SIM_BUILD=build/scan_sim_final scripts/scan_sim.sh $(FINAL_DB)
+
+# Port-register clock arrival, one session a corner; every corner runs
+PORT_SKEW_CORNERS := SS TT FF
+port-skew: $(FINAL_DB) $(FINAL_SPEF)
+	@status=0; for corner in $(PORT_SKEW_CORNERS); do \
+	  CORNER=$$corner INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) VT_LIST="$(VT_LIST)" \
+	    $(OPENROAD) scripts/port_skew_report.tcl || status=1; \
+	done; exit $$status
+
+# Register clones, from the databases before cloning and after routing
+clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
+	PRE_CLONE_DB=$(GLOBAL_PLACE_DB) ROUTED_DB=$(FINAL_DB) $(OPENROAD_PYTHON) scripts/clone_record.py
 
 model-test:
 	python3 -m pytest -q model

@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cfg_in_flight",
-      "+test=pass_pause",
+      "+test=pass_pause +gaps=1 +seed=1",
       "+test=backpressure +stall_hold=900",
       "+test=malformed +gaps=1 +seed=3",
       "+test=saturation",

@@ -38,7 +38,7 @@ Bench runs are named as in ``design.json``.
      - high
      - One pass over the rows. A sweep of another group pauses it at a row boundary,
        and a sweep of the same group waits for its end.
-     - bench runs ``test=workload`` (sweep_cycles) and ``test=pass_pause``
+     - bench runs ``test=workload`` (sweep_cycles) and ``test=pass_pause +gaps=1 +seed=1``
    * - 4
      - Sweeps A, B, C queued and m_topk_tready low from cycle 260. C's first batch
        merges into B's finished list.
@@ -102,7 +102,7 @@ Bench runs are named as in ``design.json``.
      - high
      - Requests take effect in the order of their last beats. A sweep waits for
        every earlier s_bsr packet and for any accepted grant message of its group.
-     - bench run ``test=pass_pause``
+     - bench run ``test=pass_pause +gaps=1 +seed=1``
    * - 13
      - With ``avg - (avg >> k) + (served >> k)`` both terms vanish below ``2^k``. At
        k = 8 a user served 255 bytes every slot keeps an average of 0 for ever, and a

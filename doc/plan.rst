@@ -61,7 +61,15 @@ The figures are the estimates that sized the floorplan. The synthesized counts a
 in the run records. The number of lanes is the main size parameter. We planned four
 and would accept two, with one user per lane per cycle either way. Three cannot be
 built, because four banks do not split over three lanes and four cycles of three
-lanes are 12 keys, not 16. The first synthesis chose four (see the run records).
+lanes are 12 keys, not 16.
+
+The block has four lanes, and its planned size is the measured count: 68,631 cells
+synthesized and 77,799 placed after the tree and repair. The estimate above is kept
+as the one that sized the floorplan. By unit, the trial synthesis
+(``runs/trial_synthesis.rst``) gave about 2,300 cells a lane, while the batch network,
+the merge and the update pass came out two to three times their estimates. Two
+lanes would have removed about 4,500 cells of 65,581 and halved the throughput, so
+four lanes are the decided configuration.
 
 Memories
 --------

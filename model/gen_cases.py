@@ -1,4 +1,5 @@
 # Writes the bench's vector files under tests/cases from the reference model
+import copy
 import random
 import sys
 from pathlib import Path
@@ -21,6 +22,7 @@ WAIT = 1
 RESET = 2
 END = 3
 BOUNDARY = 1
+ORDER = 2
 
 COUNT_LISTS = 2
 COUNT_IDLE = 3
@@ -42,6 +44,17 @@ def list_word(kind, data=0, user=0, last=0):
     return kind << 66 | last << 65 | user << 64 | data
 
 
+def list_words(topk_beats):
+    words = [list_word(BOUNDARY) if beat is None else list_word(BEAT, *beat) for beat in topk_beats]
+    return words + [list_word(END)]
+
+
+def order_word(grant, bsr, skip):
+    """The lists for grant message `grant` before s_bsr packet `bsr` follow in `skip` lines,
+    up to and including their END. The lists for the other order come after them."""
+    return list_word(ORDER, skip << 32 | grant << 16 | bsr)
+
+
 class Case:
     """One test case: the global request order, the model run on it and the stimulus files."""
 
@@ -56,6 +69,8 @@ class Case:
         self.resets_waited = [0, 0]
         self.sweep_packets = 0
         self.reset_cycles = 0
+        self.branches = [((), self.model)]
+        self.races = []
 
     # Order rule
     def follow(self, stream):
@@ -73,13 +88,14 @@ class Case:
         self.beats(stream, beats)
 
     def beats(self, stream, beats):
+        self.record(stream, beats)
+        for _, model in self.branches:
+            (model.send_bsr if stream == BSR else model.send_grant)(beats)
+
+    def record(self, stream, beats):
         for data, header, last in beats:
             self.lines[stream].append(stimulus_word(BEAT, data, header, last))
-            if stream == BSR:
-                self.model.bsr_beat(data, header, last)
-                self.sweep_packets += int(header and data >> 60 == 8)
-            else:
-                self.model.grant_beat(data, header, last)
+            self.sweep_packets += int(stream == BSR and header and data >> 60 == 8)
             self.last_beats[stream] += last
 
     def wait(self, stream, counter, count):
@@ -88,10 +104,35 @@ class Case:
     def reset(self, stream, cycles=4):
         self.follow(stream)
         self.lines[stream].append(stimulus_word(RESET, cycles))
-        self.model.reset()
+        for _, model in self.branches:
+            model.reset()
         self.resets += 1
         self.resets_waited[stream] = self.resets
         self.reset_cycles += cycles
+
+    def race(self, grant, bsr):
+        """Send the last beat of a grant message and a one-beat s_bsr packet with no wait between them.
+
+        The block takes them in the order in which their last beats arrive, so every model is
+        split in two, one for each order, and lists.hex holds the lists of both from here on.
+        The first branch of each split is the grant first, so self.model takes every grant first.
+        """
+        assert [last for _, _, last in grant] == [1] and [last for _, _, last in bsr] == [1]
+        position = len(self.model.topk_beats)
+        assert all(len(model.topk_beats) == position for _, model in self.branches)
+        self.record(GRANT, grant)
+        self.record(BSR, bsr)
+        self.races.append((position, self.last_beats[GRANT], self.last_beats[BSR]))
+
+        split = []
+        for decisions, model in self.branches:
+            other = copy.deepcopy(model)
+            model.send_grant(grant)
+            model.send_bsr(bsr)
+            other.send_bsr(bsr)
+            other.send_grant(grant)
+            split += [(decisions + (True,), model), (decisions + (False,), other)]
+        self.branches = split
 
     # Requests
     def bsr(self, beats):
@@ -121,11 +162,20 @@ class Case:
             words = self.lines[stream] + [stimulus_word(END, 0)]
             (folder / name).write_text("".join(f"{word:018x}\n" for word in words))
 
-        words = []
-        for beat in self.model.topk_beats:
-            words.append(list_word(BOUNDARY) if beat is None else list_word(BEAT, *beat))
-        words.append(list_word(END))
+        words = self.list_tree(self.races, self.branches, 0)
         (folder / "lists.hex").write_text("".join(f"{word:017x}\n" for word in words))
+
+    def list_tree(self, races, branches, start):
+        """List lines from topk beat `start` on, with an order line at each race."""
+        if not races:
+            [(_, model)] = branches
+            return list_words(model.topk_beats)[start:]
+        position, grant, bsr = races[0]
+        head = list_words(branches[0][1].topk_beats)[start:position]
+        assert all(list_words(model.topk_beats)[start:position] == head for _, model in branches)
+        first = self.list_tree(races[1:], [(d[1:], m) for d, m in branches if d[0]], position)
+        second = self.list_tree(races[1:], [(d[1:], m) for d, m in branches if not d[0]], position)
+        return head + [order_word(grant, bsr, len(first))] + first + second
 
     def estimate_cycles(self):
         packets = sum(1 for word in self.lines[BSR] if word >> 66 == BEAT and word >> 64 & 1)
@@ -235,7 +285,8 @@ def cfg_in_flight():
 
 def pass_pause():
     case = Case("pass_pause", "A sweep of another group pauses an update pass, at its start and half way; "
-                              "the pass's own group waits for it, also while the grant is completing.")
+                              "the pass's own group waits for it, also while the grant is completing, and a "
+                              "grant that completes as its group's sweep is taken waits for that sweep.")
     rng = random.Random(103)
     group_a, group_b = 0x3C, 0xC3
 
@@ -268,28 +319,38 @@ def pass_pause():
     case.wait(BSR, COUNT_IDLE, 300)
     case.sweep(group_b, 80, 5)
     ranked = case.sweep(group_a, 80, 6)
-    sweep_behind_closing_grant(case, rng, group_a, ranked, 7)
-    case.sweep(group_b, 80, 9)
+    ranked = sweep_behind_closing_grant(case, rng, group_a, ranked, 7, 1, 0)
+    sweep_behind_closing_grant(case, rng, group_a, ranked, 9, 0, 1)
+    case.sweep(group_b, 80, 11)
     return case
 
 
-def sweep_behind_closing_grant(case, rng, group, ranked, tag):
+def sweep_behind_closing_grant(case, rng, group, ranked, tag, beats_left, idle):
     """A sweep of group held behind the previous list while a grant of group completes.
 
     The sweep request follows the previous sweep at once, so the block holds it until that list
-    has left. The grant's last beat waits for all but the last beat of that list, which puts it
-    ahead of the sweep; the sweep must then wait for the grant's pass. A gap of two cycles before
-    that beat would let the sweep go first, so the case runs without +gaps.
+    has left, and takes it three cycles after the list's last beat. The grant's last beat waits
+    for all but `beats_left` beats of that list and then `idle` cycles. Without +gaps, (1, 0)
+    lands it two cycles ahead of the sweep, which must then wait for the grant's pass, and (0, 1)
+    lands it in the cycle where the sweep is taken, so the pass must wait for the sweep.
+    Gaps can turn either order round, so the case races the two and lists.hex holds the lists
+    of both orders. Returns the entries of the second sweep's list when the grant goes first.
     """
     case.sweep(group, 80, tag)
     message = grant_message(group, [(user, served_bytes(rng)) for user, _ in ranked])
     case.follow(GRANT)
     case.beats(GRANT, message[:-1])
-    case.wait(GRANT, COUNT_TOPK_BEATS, case.topk_beats() - 1)
-    case.beats(GRANT, message[-1:])
+    case.wait(GRANT, COUNT_TOPK_BEATS, case.topk_beats() - beats_left)
+    if idle:
+        case.wait(GRANT, COUNT_IDLE, idle)
     lists = case.lists()
-    case.beats(BSR, sweep_request(group, 80, tag + 1))
+    case.race(message[-1:], sweep_request(group, 80, tag + 1))
     assert case.lists() == lists + 1
+
+    # The first two branches differ only in this race
+    grant_first, sweep_first = (model.topk_beats[-9:] for _, model in case.branches[:2])
+    assert grant_first != sweep_first
+    return unpack_list(grant_first)[2]
 
 
 def backpressure():
@@ -761,14 +822,125 @@ do not edit them by hand. To regenerate them, run from the project root::
     python3 model/gen_cases.py
 
 The generator uses fixed seeds, so the files only change when the model or the
-generator changes. The lists do not depend on ``+gaps``, ``+stall`` or
-``+stall_hold``, with one exception: in ``pass_pause`` a grant message must
-complete in the cycles just before its sweep request may be taken, which a gap
-on s_grant can undo, so that case runs without ``+gaps``.
+generator changes. Where the order of two requests depends on ``+gaps``,
+``+stall`` or ``+stall_hold``, ``lists.hex`` holds the lists of both orders
+(see Order lines below). Every other list is the same in every run.
 
 Cases
 -----
 
+"""
+
+README_NOTES = """
+Order lines
+-----------
+
+The specification orders requests across the two input streams by the cycle in
+which each last beat is accepted, and a grant message goes first within one
+cycle. Where a case leaves that order open, the generator runs the model once
+for each order and writes both sets of lists behind an order line:
+
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+67:66  2
+47:32  number of lines of the lists for the grant first, up to and
+       including their end line
+31:16  grant message, counted by last beats from 1
+15:0   s_bsr packet, counted by last beats from 1
+=====  ===============================================================
+
+The lists for the s_bsr packet first follow those lines. The bench notes, for
+each grant message, how many s_bsr packets had their last beat accepted in
+earlier cycles. When it reaches an order line, it takes the lines of the order
+that it saw and prints that order on an ``order:`` line. If the s_bsr packet
+has not been taken by then, the run fails.
+
+Only ``pass_pause`` has order lines. In both of its races a grant message of
+group 0x3C completes while the sweep request of 0x3C behind it waits for the
+previous list. Without gaps the first grant arrives two cycles before the sweep
+is taken, and the second in the cycle where it is taken, when the block holds
+s_grant_ready low. So one run sees the grant first and then the sweep first.
+Random gaps can delay the first grant's last beat past the sweep. Before the
+order lines, ``lists.hex`` held only the grant-first lists, and such a run
+failed, for example ``+gaps=1 +seed=3`` at m_topk beat 64. The block was not at
+fault. It took the sweep's last beat one cycle before the grant's, and ran the
+sweep before the pass, as the specification asks.
+
+We ran ``pass_pause`` with ``+gaps=1`` and seeds 1 to 300, and with ``+gaps=1``
+and ``+stall`` at 10, 30 and 60 with seeds 1 to 100 each. All 600 runs pass.
+The first race went to the sweep in 18 of the runs with gaps alone and in 16 of
+those with stalls. The second race goes to the sweep in every run, because gaps
+and stalls only delay the grant. The bench
+run of ``design.json`` is ``+test=pass_pause +gaps=1 +seed=1``, which sees the
+grant first and then the sweep first. A copy of the RTL whose s_grant_ready
+ignores ``sweep_admit`` takes both last beats of the second race in one cycle
+and still runs the sweep first. The second race fails it at m_topk beat 82,
+where the case without that race passed.
+
+To see the check fail, we swapped the two sets of lists behind the first order
+line in a copy of ``pass_pause/lists.hex`` and ran it with ``+cases=DIR``. The
+runs without gaps and with ``+gaps=1 +seed=3`` both fail at m_topk beat 64. An
+order line that names s_bsr packet 999 fails with "needs the order of grant
+message 3 and s_bsr packet 999". ``test_case_check_holds_sweeps_behind_lists``
+in ``model/test_model.py`` makes the same kind of edits for the case check.
+
+Surviving mutants
+-----------------
+
+``signoff run signoff/uls_rank.toml --only mutants`` leaves two survivors, and
+its own proof gives up on both after eight time frames. Neither can change an
+output, so we answer them with the proofs below rather than with tests.
+
+======  ========================  ===========================================
+Number  Place                     Change
+======  ========================  ===========================================
+1       rtl/grant_update.sv, 148  ``entry_count == 5'(j)`` stuck at 1, j = 15
+24      rtl/metric_lane.sv, 255   ``key[0]`` of lane 1 stuck at 0
+======  ========================  ===========================================
+
+Mutant 1 makes every beat that takes a new entry of the grant table also write
+entry 15. Let n be ``entry_count``. We claim that in every cycle n is the same
+in both designs, entries 0 to n-1 are valid with the same users and sums, and
+entries n to 15 are not valid, except entry 15 of the mutant, which then holds
+the user and sum of entry n-1. Reset and every header beat clear the table in
+both designs, so the claim holds after them. A beat with a new user writes
+entry n in both designs, and in the mutant also entry 15 with the same value,
+so entry 15 becomes a copy of the newest entry. A beat with a user that is in
+the table matches its entry, and in the mutant perhaps also the copy.
+``matched_served`` is then the OR of equal values, so both are written with the
+sum that the true design writes, and n stays. With 16 entries the newest entry
+is entry 15 itself. Everything that reads the table (``entry_found``,
+``matched_served`` and the served bytes of the pass, an OR over the matching
+entries) gives the same result with a copy of an entry as without it, so no
+output changes in any cycle.
+
+Mutant 24 forces bit 0 of lane 1's key to 0. Lane i reads the users
+``{row, i}`` (rtl/bank_seq.sv, line 287), so lane 1 loads ``capture_user[0]``
+only with 1. ``stage1_user`` is loaded only from ``capture_user`` while
+``capture_valid`` is high, and ``key[0]`` only with ``~stage1_user[0]`` while
+``stage1_valid`` is high, and these valid bits are 0 after reset. So every key
+that lane 1 writes after reset has bit 0 at 0, the mutant's value. The sorter
+takes the lane keys only when ``key_valid[0]`` is high, which happens in the
+same cycles as ``key_valid[1]``, because the four lanes share the read timing
+and copies of one reset. Nothing else reads the key, so no output changes after
+reset. For the same reason synthesis replaces the two low user bits of each lane
+by constants (``[[retimed]]`` in ``signoff/uls_rank.toml``).
+
+Coverage holes
+--------------
+
+``signoff run signoff/uls_rank.toml --only coverage`` reaches 850 of 852 lines
+and 479 of 480 branches. The two lines and the branch are one case item:
+
+===============  ====  =========================================================
+File             Line  Why it is not reached
+===============  ====  =========================================================
+rtl/bank_seq.sv  174   The default item of the sequencer's state case. Reset
+                       sets CLEAR and every assignment names one of the five
+                       states, so the codes 5 to 7 of the 3-bit state never occur.
+rtl/bank_seq.sv  175   The assignment in that item.
+===============  ====  =========================================================
 """
 
 
@@ -777,7 +949,7 @@ def write_all(directory):
     for case in cases:
         case.write(directory)
     lines = [f"* ``{case.name}``: {case.summary}\n" for case in cases]
-    (directory / "README.rst").write_text(README + "".join(lines))
+    (directory / "README.rst").write_text(README + "".join(lines) + README_NOTES)
     return cases
 
 

@@ -518,6 +518,7 @@ def replay(stimulus, first):
     waited_beats = 0
     uncertain = False
     problems = []
+    grant_order = []
 
     def done(stream):
         return position[stream] >= len(stimulus[stream]) or stimulus[stream][position[stream]] >> 66 == 3
@@ -555,6 +556,8 @@ def replay(stimulus, first):
                     break
                 else:
                     (model.bsr_beat, model.grant_beat)[stream](data, header, last)
+                    if stream == 1 and last:
+                        grant_order.append(last_beats[0])
                     last_beats[stream] += last
                 position[stream] += 1
                 moved = True
@@ -569,7 +572,23 @@ def replay(stimulus, first):
                 list_beat = 0
 
     expected = [1 << 66 if beat is None else beat[2] << 65 | beat[1] << 64 | beat[0] for beat in model.topk_beats]
-    return expected + [3 << 66], problems
+    return expected + [3 << 66], problems, grant_order
+
+
+def take_orders(lists, grant_first):
+    """The list lines of one order at each order line; grant_first(grant, bsr) picks it."""
+    taken = []
+    n = 0
+    while n < len(lists):
+        word = lists[n]
+        if word >> 66 == 2:
+            n += 1 if grant_first(word >> 16 & 0xFFFF, word & 0xFFFF) else 1 + (word >> 32 & 0xFFFF)
+            continue
+        taken.append(word)
+        if word >> 66 == 3:
+            break
+        n += 1
+    return taken
 
 
 def check_case(folder):
@@ -580,10 +599,20 @@ def check_case(folder):
         if any(word >> 68 for word in words):
             problems.append("stimulus bits 71:68 not zero")
 
-    # Waits must refer to counts the other side can reach
+    # Order lines must name last beats that come, and skip to the end of their first lists
     last_beats = [sum(word >> 66 == 0 and word >> 65 & 1 for word in words) for words in stimulus]
+    for n, word in enumerate(lists):
+        if word >> 66 == 2:
+            grant, bsr, skip = word >> 16 & 0xFFFF, word & 0xFFFF, word >> 32 & 0xFFFF
+            if not (0 < grant <= last_beats[1] and 0 < bsr <= last_beats[0]):
+                problems.append(f"lists.hex:{n + 1}: order of grant {grant} and s_bsr packet {bsr}, which never come")
+            if n + skip >= len(lists) or lists[n + skip] >> 66 != 3:
+                problems.append(f"lists.hex:{n + 1}: order line does not skip to the end of its first lists")
+
+    # Waits must refer to counts the other side can reach
     resets = [sum(word >> 66 == 2 for word in words) for words in stimulus]
-    list_beats = sum(word >> 66 == 0 for word in lists)
+    list_beats = min(sum(word >> 66 == 0 for word in take_orders(lists, lambda grant, bsr: first))
+                     for first in (True, False))
     for stream, words in enumerate(stimulus):
         reach = [last_beats[0], last_beats[1], list_beats // 9, 0xFFFF, list_beats, resets[1 - stream]]
         for word in words:
@@ -591,11 +620,12 @@ def check_case(folder):
             if word >> 66 == 1 and (counter >= len(reach) or word & 0xFFFF > reach[counter]):
                 problems.append(f"wait on counter {counter} for {word & 0xFFFF}, which cannot be reached")
 
-    # Both extreme interleavings must give the expected lists
+    # Both extreme interleavings must give the expected lists of the order that they took
     for first in (0, 1):
-        expected, replay_problems = replay(stimulus, first)
+        expected, replay_problems, grant_order = replay(stimulus, first)
         problems += replay_problems
-        if expected != lists:
+        taken = take_orders(lists, lambda grant, bsr: grant <= len(grant_order) and grant_order[grant - 1] < bsr)
+        if expected != taken:
             problems.append(f"lists differ when stream {first} runs ahead")
     return problems
 
@@ -662,13 +692,47 @@ def test_case_check_holds_sweeps_behind_lists(tmp_path):
     folder = tmp_path / "pass_pause"
     shutil.copytree(gen_cases.CASES / "pass_pause", folder)
     assert check_case(folder) == []
+    lists_text = (folder / "lists.hex").read_text()
 
-    # The grant's last beat waits for the list's last beat instead, so the sweep may go first
-    path = folder / "grant.hex"
-    lines = path.read_text().splitlines()
-    n = next(n for n, line in enumerate(lines) if int(line, 16) >> 66 == 1 and int(line, 16) >> 16 & 15 == 4)
-    lines[n] = f"{int(lines[n], 16) + 1:018x}"
-    path.write_text("".join(line + "\n" for line in lines))
+    def edit(name, digits, change):
+        path = folder / name
+        words = change([int(line, 16) for line in path.read_text().split()])
+        path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
+
+    def order_line(words):
+        return next(n for n, word in enumerate(words) if word >> 66 == 2)
+
+    def swapped(words):
+        n = order_line(words)
+        skip = words[n] >> 32 & 0xFFFF
+        first, second = words[n + 1:n + 1 + skip], words[n + 1 + skip:]
+        return words[:n] + [words[n] & ~(0xFFFF << 32) | len(second) << 32] + second + first
+
+    def short_skip(words):
+        n = order_line(words)
+        return words[:n] + [words[n] - (1 << 32)] + words[n + 1:]
+
+    def grant_first_only(words):
+        n = order_line(words)
+        return words[:n] + words[n + 1:n + 1 + (words[n] >> 32 & 0xFFFF)]
+
+    def list_wait_later(words):
+        n = next(n for n, word in enumerate(words) if word >> 66 == 1 and word >> 16 & 15 == 4)
+        return words[:n] + [words[n] + 1] + words[n + 1:]
+
+    # Both replays take the grant first in the first race, so swapped lists fail both
+    edit("lists.hex", 17, swapped)
+    assert check_case(folder) == ["lists differ when stream 0 runs ahead", "lists differ when stream 1 runs ahead"]
+    (folder / "lists.hex").write_text(lists_text)
+    edit("lists.hex", 17, short_skip)
+    assert "lists.hex:64: order line does not skip to the end of its first lists" in check_case(folder)
+    (folder / "lists.hex").write_text(lists_text)
+
+    # The grant's last beat waits for the list's last beat instead, so the sweep goes first when
+    # s_bsr runs ahead; the lists of that order are there, and without them the check finds the race
+    edit("grant.hex", 18, list_wait_later)
+    assert check_case(folder) == []
+    edit("lists.hex", 17, grant_first_only)
     assert check_case(folder) == ["lists differ when stream 0 runs ahead"]
 
 

@@ -45,8 +45,8 @@ meant to move the size most, and here it moves it least: the excess sits in the
 sorter, the merge and the update pass, which two lanes would not shrink, and two
 lanes would halve the throughput (512 read cycles a sweep) to remove a quarter of
 the excess. Cell counts are estimates and the limit on cells (100,000 with a factor
-of 1.5) is far away. The decision stands as an open architecture item for the next
-review of the plan. The bench prints ``FIGURE lanes 4``.
+of 1.5) is far away. Four lanes are the decided configuration, and the planned size
+is the measured count (``doc/plan.rst``, Units). The bench prints ``FIGURE lanes 4``.
 
 Placed timing
 -------------

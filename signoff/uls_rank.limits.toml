@@ -98,3 +98,9 @@ load_ff = 5.0
 figure = "sweep_overhead_cycles"
 value = "bench_sweep_cycles - 1024 / bench_lanes"
 max = 40
+
+# outline frozen at RTL freeze: 1.3:1 at 54% starting utilization, die 198.774 x 153.900 um
+[[goal]]
+figure = "die_area_um2"
+min = 30590
+max = 30592

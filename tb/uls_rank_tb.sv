@@ -100,6 +100,7 @@ module uls_rank_tb;
   int          max_cycles;
   logic        measure;
   logic [67:0] expected [0:DEPTH-1];
+  logic [31:0] grant_order [0:DEPTH-1];
 
   initial begin
     core_period_ns = 1.176;
@@ -373,14 +374,43 @@ module uls_rank_tb;
     return $sformatf("tdata %h tuser %b tlast %b", word[63:0], word[64], word[65]);
   endfunction
 
+  // Order lines
+  // An order line names grant message g and s_bsr packet b, counted by their last beats, whose
+  // order the stimulus leaves open. Its next lines hold the lists for g first, through their own
+  // end line, and the lists for b first follow them. We pick by the cycles in which the block
+  // took the two last beats, the grant first in a tie, as the specification orders requests.
+  task automatic take_order();
+    logic [67:0] order;
+    int          bsr_packet;
+    int          grant_message;
+    logic        grant_first;
+
+    while (expected_line < DEPTH && expected[expected_line][67:66] == 2'd2 && (^expected[expected_line]) !== 1'bx) begin
+      order = expected[expected_line];
+      bsr_packet = int'(order[15:0]);
+      grant_message = int'(order[31:16]);
+      if (bsr_packet == 0 || grant_message == 0 || bsr_last_count < 32'(bsr_packet)) begin
+        fail($sformatf("%0s line %0d needs the order of grant message %0d and s_bsr packet %0d at cycle %0d, but only %0d s_bsr packets are in",
+                       lists_path, expected_line, grant_message, bsr_packet, cycle, bsr_last_count));
+        return;
+      end
+      grant_first = grant_last_count >= 32'(grant_message) && grant_order[grant_message - 1] < 32'(bsr_packet);
+      $display("order: grant message %0d %0s s_bsr packet %0d", grant_message,
+               grant_first ? "before" : "after", bsr_packet);
+      expected_line = expected_line + 1 + (grant_first ? 0 : int'(order[63:32]));
+    end
+  endtask
+
   // Skip to the line after the next reset boundary, dropping any partly received list
   task automatic take_boundary();
+    take_order();
     while (expected_line < DEPTH && expected[expected_line][67:66] != 2'd1) begin
       if (expected[expected_line][67:66] == 2'd3 || ((^expected[expected_line]) === 1'bx)) begin
         fail($sformatf("reset %0d has no reset boundary in %0s (line %0d)", reset_count + 1, lists_path, expected_line));
         return;
       end
       expected_line = expected_line + 1;
+      take_order();
     end
     expected_line = expected_line + 1;
     sweep_count = 0;
@@ -504,12 +534,14 @@ module uls_rank_tb;
       end
     end
     if (grant_transfer && s_grant_last) begin
+      grant_order[grant_last_count] = bsr_last_count;
       grant_last_count <= grant_last_count + 1;
     end
 
     // Expected lists
     if (topk_transfer) begin
       actual = {2'b00, m_topk_tlast, m_topk_tuser, m_topk_tdata};
+      take_order();
       line = expected[expected_line];
       if (((^line) === 1'bx) || line[67:66] == 2'd2) begin
         fail($sformatf("%0s line %0d is malformed or past the end: %h", lists_path, expected_line, line));
@@ -571,6 +603,7 @@ module uls_rank_tb;
     // End of run
     if (bsr_done && grant_done && !in_reset && !clearing) begin
       end_cycles = end_cycles + 1;
+      take_order();
       line = expected[expected_line];
       if (drain_left < 0 && line[67:66] == 2'd3 && (^line) !== 1'bx) begin
         drain_left = DRAIN_CYCLES;

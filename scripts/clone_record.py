@@ -1,0 +1,180 @@
+"""Record of the register copies, from the database before cloning and the routed one.
+
+    PRE_CLONE_DB=build/flow/3_1_global_place.odb ROUTED_DB=build/flow/6_final.odb \\
+      openroad -python -exit scripts/clone_record.py   (make clone-record)
+"""
+import os
+import re
+import sys
+import textwrap
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
+from flow_db import fanout, is_flop, open_design  # noqa: E402
+from units import plain  # noqa: E402
+
+env = os.environ
+CLONE = re.compile(r"^(.*)_clone(\d+)$")
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def loads(inst):
+    """Loads of a register as clone.py counts them: through buffers and inverters, its own SI aside."""
+    return [pin for pin, _ in fanout(inst.findITerm("QN").getNet())
+            if not (isinstance(pin, odb.dbITerm) and pin.getInst() == inst and pin.getMTerm().getName() == "SI")]
+
+
+def scan_successor(inst):
+    """The next flop on the chain after a flop, or the chain's output port, or None."""
+    found = []
+    for pin in loads(inst):
+        if isinstance(pin, odb.dbBTerm):
+            if pin.getName().startswith(f"{scan_out}["):
+                found.append(pin)
+        elif pin.getMTerm().getName() == "SI" and is_flop(pin.getInst()):
+            found.append(pin)
+    return found[0] if len(found) == 1 else None
+
+
+def table(header, body):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * size for size in widths)
+    lines = [rule, "  ".join(cell.ljust(size) for cell, size in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(size) for cell, size in zip(row, widths)).rstrip() for row in body]
+    return lines + [rule]
+
+
+def literal(name):
+    return f"``{plain(name)}``"
+
+
+# Inputs
+paths = {}
+for name in ("PRE_CLONE_DB", "ROUTED_DB"):
+    paths[name] = env.get(name, "")
+    if not os.path.isfile(paths[name]):
+        fail(f"{name}: no database {paths[name]!r}")
+limit = int(env["MAX_REGISTER_FANOUT"])
+scan_in, scan_out = env["SCAN_IN"], env["SCAN_OUT"]
+record_path = env.get("CLONE_RECORD", "runs/clone_record.rst")
+_, before = open_design(paths["PRE_CLONE_DB"])
+_, routed = open_design(paths["ROUTED_DB"])
+
+# Copies on the routed netlist, by original
+copies = {}
+for inst in routed.getInsts():
+    match = CLONE.match(inst.getName())
+    if match and is_flop(inst):
+        copies.setdefault(match.group(1), []).append((int(match.group(2)), inst))
+if not copies:
+    fail(f"no register copy in {paths['ROUTED_DB']}")
+for name, clones in copies.items():
+    if routed.findInst(name) is None:
+        fail(f"{plain(name)} has copies but is not in {paths['ROUTED_DB']}")
+    if before.findInst(name) is None:
+        fail(f"{plain(name)} has copies but is not in {paths['PRE_CLONE_DB']}")
+    for _, clone in clones:
+        if before.findInst(clone.getName()) is not None:
+            fail(f"{plain(clone.getName())} is in {paths['PRE_CLONE_DB']} already")
+
+# Scan chains, traced from each scan_in port
+chain_of = {}
+ports = [bterm for bterm in routed.getBTerms() if bterm.getName().startswith(f"{scan_in}[")]
+if not ports:
+    fail(f"no {scan_in} port in {paths['ROUTED_DB']}")
+chain_lengths = [0] * len(ports)
+for port in ports:
+    index = int(port.getName()[len(scan_in) + 1:-1])
+    heads = [pin for pin, _ in fanout(port.getNet()) if isinstance(pin, odb.dbITerm)]
+    flop = heads[0].getInst() if len(heads) == 1 and heads[0].getMTerm().getName() == "SI" else None
+    position = 0
+    while flop is not None and flop.getName() not in chain_of:
+        position += 1
+        chain_of[flop.getName()] = (index, position)
+        successor = scan_successor(flop)
+        if isinstance(successor, odb.dbBTerm):
+            if successor.getName() != f"{scan_out}[{index}]":
+                fail(f"chain {index} ends on {successor.getName()}")
+            break
+        flop = successor.getInst() if successor is not None else None
+    else:
+        fail(f"chain {index} from {port.getName()} breaks after {position} flops")
+    chain_lengths[index] = position
+
+# Loads per copy
+rows = []
+for name in sorted(copies):
+    original = routed.findInst(name)
+    members = [(0, original)] + sorted(copies[name], key=lambda item: item[0])
+    counts = []
+    for _, inst in members:
+        if not inst.getMaster().getName().startswith("SDF"):
+            fail(f"{plain(inst.getName())} is no scan flop")
+        if inst.getName() not in chain_of:
+            fail(f"{plain(inst.getName())} is on no scan chain")
+        chain, position = chain_of[inst.getName()]
+        counts.append((inst, len(loads(inst)), chain, position))
+    rows.append((name, len(loads(before.findInst(name))), counts))
+
+# Record
+total_clones = sum(len(counts) - 1 for _, _, counts in rows)
+most = max(count for _, _, counts in rows for _, count, _, _ in counts)
+pre, post = paths["PRE_CLONE_DB"], paths["ROUTED_DB"]
+paragraphs = [
+    f"Generated by ``scripts/clone_record.py`` (``make clone-record``) from ``{pre}``, before cloning, "
+    f"and ``{post}``, routed. Do not edit; run the target again.",
+
+    f"Cloning (``flow/scripts/clone.py``, after global placement) acts on the registers of the lanes, "
+    f"sorter and merge whose loads, with one for the scan chain, number more than {limit}. It splits a "
+    f"register's loads by place into groups of at most {limit - 1} and gives every group but the one "
+    f"nearest the register a copy.",
+
+    "A load is an input pin or output port that the register's QN reaches through buffers and "
+    "inverters, as clone.py counts them: the scan flops have no Q, and a copy that drives loads of "
+    "the other polarity does so through an inverter of its own. Before cloning, the register's own SI, "
+    "which holds the place of its scan connection, is left out. On the routed netlist the next flop on "
+    "the chain, or the chain's ``scan_out`` port, counts as one load, the one that clone.py keeps free; "
+    "timing repair's buffers are passed through too.",
+
+    f"{len(rows)} register{'s' if len(rows) != 1 else ''}, {total_clones} clones; at most {most} loads "
+    f"per copy on the routed netlist, against the limit of {limit}.",
+]
+lines = ["Register clones", "==============="]
+for paragraph in paragraphs:
+    lines += [""] + textwrap.wrap(paragraph, 100, break_on_hyphens=False, break_long_words=False)
+lines += [""]
+lines += table(["Register", "Loads before cloning", "Copies", "Loads routed", "Most per copy"],
+               [[literal(name), str(count), str(len(counts)), str(sum(c for _, c, _, _ in counts)),
+                 str(max(c for _, c, _, _ in counts))] for name, count, counts in rows])
+lines += ["", "Each copy on the routed netlist, the original first:", ""]
+lines += table(["Copy", "Loads routed", "Scan chain", "Place on chain"],
+               [[literal(inst.getName()), str(count), str(chain), f"{position} of {chain_lengths[chain]}"]
+                for _, _, counts in rows for inst, count, chain, position in counts])
+paragraphs = [
+    "clone.py makes each copy a scan flop of its original's cell, on the original's D and clock with "
+    "its SE on the scan enable, and ties the copy's SI to its own QN. Scan stitching "
+    "(``flow/scripts/stitch.py``) then chains every flop of a clock domain, copies included, moving "
+    "each SI onto the previous flop's QN. The chain and place above are traced on the routed netlist "
+    f"from ``{scan_in}[i]``, and every chain ends on its own ``{scan_out}[i]``.",
+
+    "Sign-off's equivalence check (``equiv``) compares the final netlist with the synthesized one "
+    "register by register, and handles cloned registers with no setting: a copy has its original's "
+    "next state. ``signoff/uls_rank.toml`` lists the scan ports under ``[[inserted]]`` with "
+    "``scan_en`` held at 0, so the check compares the functional mode, where no SI is read, and leaves "
+    "``scan_out`` uncompared. The shift path through the copies is left to the scan simulation "
+    "(``make scan-sim-final``).",
+
+    "The script stops with an error and writes no record when either database is missing, when a "
+    "copy's original is missing from either database, when a copy is no scan flop or on no scan chain, "
+    "or when it finds no copy at all. Given the pre-clone database as the routed one "
+    f"(``ROUTED_DB={pre}``), it stops with \"no register copy in {pre}\" and exit status 1.",
+]
+for paragraph in paragraphs:
+    lines += [""] + textwrap.wrap(paragraph, 100, break_on_hyphens=False, break_long_words=False)
+open(record_path, "w").write("\n".join(lines) + "\n")
+print(f"{len(rows)} cloned registers, {total_clones} clones, at most {most} loads per copy; {record_path}")

@@ -1,0 +1,160 @@
+# Clock arrival at the port registers of each clock, at one corner, against a share of the period
+#   CORNER=TT INPUT_DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef openroad -exit scripts/port_skew_report.tcl
+
+proc fail {message} {
+  puts "FAIL  $message"
+  exit 1
+}
+
+# Inputs
+foreach name {CORNER INPUT_DB SPEF SDC_FILE PLATFORM_DIR MACRO_LIBS SCAN_ENABLE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CORNER)
+if {$corner ni {SS TT FF}} {
+  fail "CORNER is $corner, not SS, TT or FF"
+}
+set percent [expr {[info exists ::env(PORT_SKEW_PCT)] ? $::env(PORT_SKEW_PCT) : 5}]
+if {![string is double -strict $percent] || $percent <= 0} {
+  fail "PORT_SKEW_PCT is $percent, not a positive number"
+}
+set vts [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : {LVT RVT SLVT}}]
+if {[info exists ::env(PORT_SKEW_REPORT)]} {
+  set report_path $::env(PORT_SKEW_REPORT)
+} elseif {[info exists ::env(REPORTS_DIR)]} {
+  set report_path $::env(REPORTS_DIR)/6_final_port_skew_$corner.txt
+} else {
+  fail "neither PORT_SKEW_REPORT nor REPORTS_DIR is set"
+}
+
+# The cell libraries of flow.mk's cell_libs at this corner. OpenSTA reads the
+# kit's packed files as they are, so no corner needs an unpacked copy.
+set libraries {}
+foreach vt $vts {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set path $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date.lib
+    if {![file isfile $path] && [file isfile $path.gz]} {
+      set path $path.gz
+    }
+    lappend libraries $path
+  }
+}
+
+# The SRAMs have one view for every corner
+set libraries [concat $libraries $::env(MACRO_LIBS)]
+foreach path [concat $libraries [list $::env(INPUT_DB) $::env(SPEF) $::env(SDC_FILE)]] {
+  if {![file isfile $path]} {
+    fail "no file $path"
+  }
+}
+
+# Session
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach path $libraries {
+  read_liberty $path
+}
+read_db $::env(INPUT_DB)
+read_spef $::env(SPEF)
+
+# A SPEF of another netlist leaves most loaded drivers bare
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "unreadable parasitic annotation report: [string trim $annotation]"
+}
+set nets [llength [get_nets *]]
+if {$unannotated > 0.01 * $nets} {
+  fail "[file tail $::env(SPEF)] leaves $unannotated of $nets nets' drivers without parasitics"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/port_registers.tcl
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    fail "clock [get_name $clock] is not propagated"
+  }
+}
+
+# Port registers by clock
+set by_clock [dict create]
+foreach clock [all_clocks] {
+  dict set by_clock [get_name $clock] {}
+}
+set unclocked {}
+foreach pin [port_register_pins] {
+  set clock [pin_clock $pin]
+  set arrival [clock_arrival $pin]
+  if {$clock eq "" || ![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  dict lappend by_clock $clock [list $arrival [get_full_name [get_cells -of_objects $pin]]]
+}
+
+# Report
+set pass 1
+set lines {}
+set over_limit {}
+lappend lines "Port register clock arrival at $corner: [file tail $::env(INPUT_DB)] with [file tail $::env(SPEF)]\
+  ($unannotated of $nets drivers without parasitics), [file tail $::env(SDC_FILE)], propagated clocks"
+lappend lines "Late arrival of the rising clock edge, with the SDC's late derate; limit ${percent}% of each clock's\
+  period from the mean of its port registers (ps)"
+lappend lines ""
+lappend lines [format "%-10s %7s %9s %7s %7s %7s %9s %6s %5s %6s  %s" \
+  clock period registers mean min max deviation limit over result "farthest register"]
+dict for {clock registers} $by_clock {
+  set period [get_property [get_clocks $clock] period]
+  set limit [expr {$period * $percent / 100.0}]
+  if {![llength $registers]} {
+    lappend lines [format "%-10s %7.1f %9d %7s %7s %7s %9s %6.1f %5s %6s  %s" \
+      $clock $period 0 - - - - $limit - FAIL "no port register"]
+    set pass 0
+    continue
+  }
+  set arrivals [lmap register $registers {lindex $register 0}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set ranked [lsort -real -decreasing -index 0 [lmap register $registers {
+    lassign $register arrival name
+    list [expr {abs($arrival - $mean)}] $arrival [string map {\\ {}} $name]
+  }]]
+  lassign [lindex $ranked 0] deviation arrival name
+  set farthest "$name at [format %.1f $arrival]"
+  set over 0
+  foreach entry $ranked {
+    lassign $entry distance arrival name
+    if {$distance <= $limit} {
+      break
+    }
+    incr over
+    if {$over <= 10} {
+      lappend over_limit [format "  %-9s %s at %.1f ps, %+.1f ps from the mean" $clock $name $arrival \
+        [expr {$arrival - $mean}]]
+    }
+  }
+  if {$over > 10} {
+    lappend over_limit "  $clock: [expr {$over - 10}] more"
+  }
+  set result [expr {$over ? "FAIL" : "PASS"}]
+  if {$over} {
+    set pass 0
+  }
+  lappend lines [format "%-10s %7.1f %9d %7.1f %7.1f %7.1f %9.1f %6.1f %5d %6s  %s" $clock $period \
+    [llength $registers] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    $deviation $limit $over $result $farthest]
+}
+if {[llength $over_limit]} {
+  lappend lines "" "Over the limit, farthest first:" {*}$over_limit
+}
+if {[llength $unclocked]} {
+  lappend lines "" "Port registers with no clock arrival: [llength $unclocked], first [lindex $unclocked 0]"
+  set pass 0
+}
+lappend lines "" "Overall: [expr {$pass ? "PASS" : "FAIL"}]"
+
+set file [open $report_path w]
+puts $file [join $lines "\n"]
+close $file
+puts [join $lines "\n"]
+exit [expr {$pass ? 0 : 1}]

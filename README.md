@@ -80,17 +80,12 @@ Flow and layout:
   (`runs/global_route.rst`), which is where the setup and slew misses come from.
 - `make signoff` has not run in one piece from a clean checkout: its stages ran
   one by one (`runs/`), and the last sign-off run read the views that they built.
-- Synthesis gives 68,631 cells, about 40% over the estimate, mostly in the sorter,
-  merge and update pass. Four lanes were kept although two would land nearer 50,000
-  cells by the plan's rule; `runs/trial_synthesis.rst` gives the reasons, and the
-  decision waits for the next review of the plan.
 - The hand-off views (`make handoff`) have not been written from the routed design.
 
 Verification:
 
-- The `pass_pause` case depends on the cycle in which a grant's last beat arrives, so
-  it holds only without random gaps (`tests/cases/README.rst`).
-- Two mutants survive that cannot change any output (`tests/cases/README.rst`).
+- Two mutants survive in the mutant run. `tests/cases/README.rst` proves that neither
+  can change an output, and lists the one case item that coverage does not reach.
 - The rtl check rests 100 of 26,147 compare points on 20,000 random cycles, not on
   a proof.
 

@@ -26,9 +26,16 @@ CTS_DB := $(FLOW_DIR)/4_1_cts.odb
 $(CTS_DB): $(PLACE_DB) flow/cts.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,4_1_cts,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl)
 
-# 10. Timing repair at SS and FF
-export SETUP_MARGIN := 10
+# 10. Timing repair at SS and FF. Setup lost 61 ps from placement to global
+# route and 4 ps more to detailed route (runs/routed_design.rst), so the setup
+# margin covers 65 ps and a little more. Slew and capacitance keep 20% in hand
+# for the nets that the router detours. A longest wire of 50 um added 3,330
+# buffers and doubled the global router's overflow passes, and the detoured
+# nets are short by their Steiner trees, so none is set.
+export SETUP_MARGIN := 75
 export HOLD_MARGIN := 10
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
 
 $(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
@@ -50,14 +57,29 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 	$(call run_stage,5_2_route,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 # 13. Timing repair on the routed design as an ECO: threshold-voltage swaps and
-# footprint-matched sizing for setup, then design rules and hold by buffers, and
-# the design routed again. Not yet in the chain to the final database: its
-# detailed route has not converged in a run yet (runs/routed_design.rst).
+# footprint-matched sizing for setup, port registers onto nets of their branch
+# nearer their clock's mean, then design rules and hold by buffers (design
+# rules on Steiner estimates where the stored guides stop repair_design). Only
+# the changed nets are routed again. The extraction runs in a
+# session of its own, because it re-encodes the wires of the database it reads.
+# Every changed net is routed again among the kept wires, so the ECO changes
+# no more than it must: no margin on slew and capacitance, 5 ps on hold.
 export ECO_SETUP_MOVES := vt_swap,sizeup_match
+export ECO_SETUP_MARGIN := 10
+export ECO_HOLD_MARGIN := 5
+export ECO_SLEW_MARGIN := 0
+export ECO_CAP_MARGIN := 0
+export PORT_SKEW_MOVE := 30
+export PORT_SKEW_REACH := 80
+ECO_SPEF := $(FLOW_DIR)/5_2_route.spef
 ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 
-$(ECO_DB): $(ROUTE_DB) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
-	$(call run_stage,5_3_eco,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
+$(ECO_SPEF): $(ROUTE_DB) flow/eco_extract.tcl
+	$(call run_stage,5_3_extract,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
+
+$(ECO_DB): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/port_registers.tcl flow/session.tcl flow/repair_sdc.tcl \
+  flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_stage,5_3_eco,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
 
 # 14. Fill, final views and final timing in both modes
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -67,7 +89,7 @@ SHIFT_SDC := constraints/uls_rank.shift.sdc
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_REPORTS := $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt
 
-$(FINAL_DB): $(ROUTE_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(FINAL_DB): $(ECO_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,6_1_final,INPUT_DB=$< OUTPUT_DB=$@ MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/final.tcl)
 
 # The functional report, the DEF, the netlist and the SPEF come with the database
@@ -99,4 +121,4 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
 backend_times:
-	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_eco 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)
+	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)

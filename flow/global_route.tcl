@@ -35,7 +35,7 @@ append_report $::env(REPORTS_DIR)/5_1_global_route.txt report_design_area
 # repair made no progress in 30 minutes. Both are done on the extracted routed
 # design (flow/route_eco.tcl).
 
-# The technology LEF has no antenna rules, so this records an empty check
-check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.txt
+# The technology LEF has no antenna rules, so no antenna check runs here
+# (it took 12 minutes to report nothing)
 
 write_db $::env(OUTPUT_DB)

@@ -15,7 +15,9 @@ puts $report [timing_summary "After the tree, placement parasitics, scan_en free
 puts $report ""
 flush $report
 
-repair_design
+# Design rules with margins, since routed nets come out longer than their
+# Steiner trees where the router detours
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -1,7 +1,14 @@
 # Timing repair on the routed, extracted design, as an ECO: threshold-voltage
 # swaps and footprint-matched sizing for setup, which leave the wires as they
-# are, then design rules and hold with new buffers. Only new and resized cells
-# move; the changed nets get new guides, and the design is routed again.
+# are; port registers moved onto leaves nearer their clock's mean arrival;
+# then design rules and hold with new buffers. Only new and resized cells
+# move. The wires of the changed nets go; every other net keeps its wires,
+# and the detailed router routes only the changed nets (its first passes
+# leave a net that has wires alone).
+#
+# The parasitics are the routed design's, extracted in a session of its own
+# (flow/eco_extract.tcl): extraction re-encodes the wires of the database it
+# reads, and this session keeps them as routed.
 
 read_db $::env(INPUT_DB)
 source flow/session.tcl
@@ -9,25 +16,21 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/timing_report.tcl
+source flow/port_registers.tcl
 
 source flow/repair_sdc.tcl
 
 set block [ord::get_db_block]
-set spef [file rootname $::env(OUTPUT_DB)]_before.spef
 
 # The global router takes the stored guides as its routes and follows every
-# change, so that the changed nets are routed again at the end. It must be
+# change, so that the changed nets get new guides at the end. It must be
 # started before any change: its database callbacks are live on a routed design.
 global_route -start_incremental
 
-# Extracted parasitics of the routed design for every net; extraction makes
-# the detailed routes the source of the repair's estimates
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+# Repair judges each net by these parasitics until it changes the net
+est::set_parasitics_src detailed_routing
 
 set report [open $::env(REPORTS_DIR)/5_3_eco.txt w]
 puts $report [timing_summary "Routed, extracted parasitics, scan_en free, before the ECO"]
@@ -39,6 +42,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_3_eco_paths_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/5_3_eco_paths_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORTS_DIR)/5_3_eco_electrical_before.txt
 
 # Each cell as it stands: master and place
 set before [dict create]
@@ -46,25 +51,40 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Setup with the wires kept: a swap to a lower threshold voltage or a cell of
-# the same footprint changes no pin and no place
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
-  -repair_tns 100 -skip_last_gasp
-puts $report [timing_summary "After setup repair in place (moves: $::env(ECO_SETUP_MOVES))"]
+# Port registers: a register whose clock comes more than PORT_SKEW_MOVE ps from
+# its clock's mean over the port registers moves to a net of its own branch
+lassign [balance_port_registers $::env(PORT_SKEW_MOVE) $::env(PORT_SKEW_REACH)] clock_nets balance
+puts $report "Port registers, clock arrival at SS before the ECO:"
+puts $report $balance
 puts $report ""
 flush $report
 
-# Design rules and hold by buffers. Their own estimates are placement ones:
-# from the routes, repair_design stops on nets whose stored guides miss a pin
-# (RSZ-0074). It therefore judges the routed nets by their Steiner trees, and
-# misses those that the router made longer. Each repair may set the source
-# back, so it is set before each.
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(REPORTS_DIR)/5_3_eco_electrical_before.txt
-est::set_parasitics_src placement
-repair_design
-est::set_parasitics_src placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Design rules on the extracted parasitics, with margins, then hold, then setup.
+# Setup goes last: a net whose driver it swaps is estimated again from its
+# stored guides, and repair_design stops on guides that miss a pin (RSZ-0074).
+# When it stops so, it runs again on Steiner estimates, and the extracted
+# parasitics are read again for the nets that it left.
+if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+  puts $report "repair_design on the extracted parasitics stopped: $message"
+  puts $report "repair_design ran again on Steiner estimates"
+  est::set_parasitics_src placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+  est::set_parasitics_src detailed_routing
+}
+puts $report [timing_summary "After design-rule repair"]
+puts $report ""
+flush $report
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Setup with the wires kept: a swap to a lower threshold voltage or a cell of
+# the same footprint changes no pin and no place
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+  -repair_tns 100 -skip_last_gasp
+puts $report [timing_summary "After hold repair and setup repair in place (moves: $::env(ECO_SETUP_MOVES))"]
+puts $report ""
+flush $report
 
 # Legalize the new and resized cells only: the rest is locked meanwhile
 set locked {}
@@ -119,15 +139,13 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-# The detailed router does not keep the old wires of untouched nets: with them
-# in place it routed every net again over them and its first pass ended with
-# 2,597,064 violations. Every signal wire therefore goes, and the whole design
-# is routed again on the guides, the changed nets' new ones among them.
+# Repair drops the wires of each net that it edits; the moved clock pins'
+# nets and any other changed net lose theirs here
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -135,7 +153,7 @@ foreach net [$block getNets] {
   }
 }
 puts $report "ECO cells: $new_cells new, $changed_cells resized or moved, $swapped of another master in all;\
-  [dict size $touched] nets changed; wires of $destroyed nets removed for the detailed route"
+  [dict size $touched] nets changed, of which $destroyed still had wires here and lost them; every other net keeps its wires"
 puts $report ""
 flush $report
 
@@ -146,23 +164,13 @@ detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
 set violations [drt::detailed_route_num_drvs]
 puts $report "Router violations after the ECO route: $violations"
 
-# Timing on the patched design, extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(OUTPUT_DB)]_after.spef
-read_spef -corner slow [file rootname $::env(OUTPUT_DB)]_after.spef
-read_spef -corner fast [file rootname $::env(OUTPUT_DB)]_after.spef
-puts $report ""
-puts $report [timing_summary "After the ECO, extracted parasitics, scan_en free"]
-puts $report ""
-puts $report [vt_summary]
 close $report
 append_report $::env(REPORTS_DIR)/5_3_eco.txt report_design_area
 append_report $::env(REPORTS_DIR)/5_3_eco.txt report_wire_length -detailed_route -summary
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_3_eco_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/5_3_eco_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_3_eco_electrical.txt
+set channel [open $::env(REPORTS_DIR)/5_3_eco.txt a]
+puts $channel "\n[vt_summary]"
+puts $channel "Timing after the ECO: the final stage's extraction (6_final_func.txt)"
+close $channel
 
 if {$violations > 0} {
   write_db [file rootname $::env(OUTPUT_DB)]_unconverged.odb

@@ -125,8 +125,14 @@ for clock, count in zip(env["SCAN_CLOCKS"].split(), map(int, env["SCAN_CHAIN_COU
         gates = {}
         for unit in group:
             gates.setdefault(clock_gate(unit[0]), []).append(unit)
+        # Chain ends are port registers, held to the port skew limit. A gated
+        # branch of the tree can arrive well after the free tree, so the free
+        # flops of a chain go half at its head and half at its tail.
+        free = serpentine(gates.pop(None, []), stripe)
         ordered = sorted(gates.values(), key=lambda units: sum(centre(unit[0])[0] for unit in units) / len(units))
-        chains.append((clock, [flop for units in ordered for flop in serpentine(units, stripe)]))
+        middle = [flop for units in ordered for flop in serpentine(units, stripe)]
+        half = len(free) // 2
+        chains.append((clock, free[:half] + middle + free[half:]))
 if domains:
     raise SystemExit(f"flops on no scan clock: {', '.join(str(key) for key in domains)}")
 
@@ -146,10 +152,20 @@ def pin_location(bterm):
     return x, y
 
 
-# Stitch; each flop's QN already feeds its own SI, which we move to the next flop
+def distance(point, inst):
+    x, y = centre(inst)
+    return abs(point[0] - x) + abs(point[1] - y)
+
+
+# Stitch; each flop's QN already feeds its own SI, which we move to the next flop.
+# A chain runs in the direction that puts its head nearer its scan_in pin and
+# its tail nearer its scan_out pin.
 for index, (clock, flops) in enumerate(chains):
     scan_in = block.findBTerm(f"{env['SCAN_IN']}[{index}]")
     scan_out = block.findBTerm(f"{env['SCAN_OUT']}[{index}]")
+    head, tail = pin_location(scan_in), pin_location(scan_out)
+    if distance(head, flops[-1]) + distance(tail, flops[0]) < distance(head, flops[0]) + distance(tail, flops[-1]):
+        flops.reverse()
 
     net = scan_in.getNet() or odb.dbNet_create(block, plain(scan_in.getName()))
     if not scan_in.getNet():
@@ -186,6 +202,10 @@ lines = [f"{len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to
          "chain\tclock\tlength\tfirst\tlast"]
 for index, (clock, flops) in enumerate(chains):
     lines.append(f"{index}\t{clock}\t{len(flops)}\t{plain(flops[0].getName())}\t{plain(flops[-1].getName())}")
+lines.append("")
+lines.append("chain\tfirst gated\tlast gated")
+for index, (clock, flops) in enumerate(chains):
+    lines.append(f"{index}\t{clock_gate(flops[0]) is not None}\t{clock_gate(flops[-1]) is not None}")
 lines.append("")
 for index, (clock, flops) in enumerate(chains):
     lines.append(f"chain {index} ({clock}), {env['SCAN_IN']}[{index}] to {env['SCAN_OUT']}[{index}]:")

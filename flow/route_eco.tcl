@@ -108,6 +108,7 @@ check_placement -verbose
 # Wires go on every signal net of a cell that is new, moved or of another
 # footprint; a swap between threshold voltages keeps its pins
 set touched [dict create]
+set changed_insts {}
 set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -125,6 +126,7 @@ foreach inst [$block getInsts] {
   } else {
     incr new_cells
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -144,23 +146,91 @@ foreach inst [$block getInsts] {
 foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# Signal nets of the cells within a distance (um) of a changed cell. A new
+# neighbour can take the access point that an old wire uses, and the router
+# then stops on that pin (DRT-1231), so those nets are routed again too.
+proc neighbour_nets {insts distance} {
+  set block [ord::get_db_block]
+  set reach [expr {int($distance * [$block getDbUnitsPerMicron])}]
+  set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+      dict lappend grid [list $column [expr {[$box yMin] / $bucket}]] $inst
+    }
   }
+  set nets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+      for {set row [expr {$y0 / $bucket - 1}]} {$row <= $y1 / $bucket} {incr row} {
+        if {![dict exists $grid [list $column $row]]} {
+          continue
+        }
+        foreach other [dict get $grid [list $column $row]] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
 }
+
+proc destroy_wires {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set destroyed [destroy_wires $touched]
+set neighbour_distance 1.0
+set neighbours [neighbour_nets $changed_insts $neighbour_distance]
+set destroyed_neighbours [destroy_wires $neighbours]
 puts $report "ECO cells: $new_cells new, $changed_cells resized or moved, $swapped of another master in all;\
-  [dict size $touched] nets changed, of which $destroyed still had wires here and lost them; every other net keeps its wires"
+  [dict size $touched] nets changed, of which $destroyed still had wires here and lost them;\
+  $destroyed_neighbours more nets of cells within $neighbour_distance um of a changed cell lost theirs;\
+  every other net keeps its wires"
 puts $report ""
 flush $report
 
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+# A pin left without access (DRT-1231) stops the router: the neighbourhood
+# widens and the route runs again
+set distance $neighbour_distance
+set attempt 1
+while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt} message]} {
+  if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    error $message
+  }
+  set distance [expr {$distance * 3}]
+  set more [destroy_wires [neighbour_nets $changed_insts $distance]]
+  puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231);\
+    $more more nets within $distance um lost their wires"
+  flush $report
+  incr attempt
+}
 set violations [drt::detailed_route_num_drvs]
 puts $report "Router violations after the ECO route: $violations"
 

@@ -56,29 +56,20 @@ ROUTE_DB := $(FLOW_DIR)/5_2_route.odb
 $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 	$(call run_stage,5_2_route,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
-# 13. Timing repair on the routed design as an ECO: threshold-voltage swaps and
-# footprint-matched sizing for setup, port registers onto nets of their branch
-# nearer their clock's mean, then design rules and hold by buffers (design
-# rules on Steiner estimates where the stored guides stop repair_design). Only
-# the changed nets are routed again. The extraction runs in a
-# session of its own, because it re-encodes the wires of the database it reads.
-# Every changed net is routed again among the kept wires, so the ECO changes
-# no more than it must: no margin on slew and capacitance, 5 ps on hold.
-export ECO_SETUP_MOVES := vt_swap,sizeup_match
+# 13. Timing ECO on the routed design: threshold-voltage swaps for setup on the
+# extracted parasitics, which keep every pin and wire. Changes that need new
+# wires stay out of it: routed among the kept wires they stopped the router
+# with DRT-1231 (runs/closure.rst). The extraction runs in a session of its
+# own, because it re-encodes the wires of the database it reads.
 export ECO_SETUP_MARGIN := 10
-export ECO_HOLD_MARGIN := 5
-export ECO_SLEW_MARGIN := 0
-export ECO_CAP_MARGIN := 0
-export PORT_SKEW_MOVE := 30
-export PORT_SKEW_REACH := 80
 ECO_SPEF := $(FLOW_DIR)/5_2_route.spef
 ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 
 $(ECO_SPEF): $(ROUTE_DB) flow/eco_extract.tcl
 	$(call run_stage,5_3_extract,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
 
-$(ECO_DB): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/port_registers.tcl flow/session.tcl flow/repair_sdc.tcl \
-  flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(ECO_DB): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
+  $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,5_3_eco,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
 
 # 14. Fill, final views and final timing in both modes

@@ -68,9 +68,14 @@ ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 $(ECO_SPEF): $(ROUTE_DB) flow/eco_extract.tcl
 	$(call run_stage,5_3_extract,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
 
-$(ECO_DB): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
+ECO_SWAPS := $(FLOW_DIR)/5_3_eco_swaps.txt
+
+$(ECO_SWAPS): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
   $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
-	$(call run_stage,5_3_eco,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
+	$(call run_stage,5_3_eco,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) SWAP_LIST=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
+
+$(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
+	$(call run_stage,5_4_swap,INPUT_DB=$< SWAP_LIST=$(ECO_SWAPS) OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/apply_swaps.py)
 
 # 14. Fill, final views and final timing in both modes
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -112,4 +117,4 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
 backend_times:
-	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)
+	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)

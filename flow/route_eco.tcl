@@ -1,5 +1,8 @@
 # Timing ECO on the routed, extracted design: threshold-voltage swaps, which
-# keep every pin and every wire in place.
+# keep every pin and every wire in place. This session chooses the swaps and
+# writes them as a list; flow/scripts/apply_swaps.py makes them on the routed
+# database, since a swap in a session with the global router loaded drops the
+# wires of the cell's nets (99 nets came out open that way).
 #
 # Changes that need new wires (hold and slew buffers, port registers moved to
 # other clock nets) are not made here. Routed among the kept wires, such a
@@ -66,7 +69,6 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "the ECO removed cells"
 }
-global_route -end_incremental
 
 puts $report [timing_summary "After the ECO: $swapped cells swapped in place, extracted parasitics, scan_en free"]
 puts $report ""
@@ -77,4 +79,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/5_3_eco_paths.txt
 
-write_db $::env(OUTPUT_DB)
+set channel [open $::env(SWAP_LIST) w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
+    puts $channel "[$inst getName] $master"
+  }
+}
+close $channel

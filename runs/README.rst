@@ -85,7 +85,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; detailed route 0 violations
      - 0 beyond stock rules
      - 77,799 cells, 57.35%
+   * - `closure`_
+     - ``make signoff`` on a clean clone of ``1661b78``, moved to ``e7d0e03`` before the ECO
+     - GDS, the whole sign-off run and the own checks (3 h 18 min)
+     - +10.3 / +151.8 after the ECO's swaps (-67.1 routed before it)
+     - 0
+     - -1.0 SS, -1.2 TT, -1.3 FF (update pass)
+     - 0; detailed route 0 violations in 5 passes
+     - 0 beyond stock rules; 99 open nets from the ECO
+     - 78,207 cells, 57.50%, SLVT 1.95%
 
+.. _closure: closure.rst
 .. _routed_design: routed_design.rst
 .. _global_route: global_route.rst
 .. _trial_synthesis: trial_synthesis.rst
@@ -93,5 +103,6 @@ by 10%, so every SRAM path figure is an estimate.
 .. _first_placement: first_placement.rst
 
 The second run is the one that CI repeats on every landing (``make ci`` from a clean
-checkout, 533 s on this machine, 738 s once the reset and scan simulations joined). Its reports are in ``build/flow/reports``, and
+checkout, 533 s on this machine, 738 s once the reset and scan simulations joined,
+1,286 s on ``1661b78``). Its reports are in ``build/flow/reports``, and
 short excerpts are in the records.

@@ -99,7 +99,7 @@ set lines {}
 set over_limit {}
 lappend lines "Port register clock arrival at $corner: [file tail $::env(INPUT_DB)] with [file tail $::env(SPEF)]\
   ($unannotated of $nets drivers without parasitics), [file tail $::env(SDC_FILE)], propagated clocks"
-lappend lines "Late arrival of the rising clock edge, with the SDC's late derate; limit ${percent}% of each clock's\
+lappend lines "Rising clock edge, mean of early and late arrival with the SDC derates; limit ${percent}% of each clock's\
   period from the mean of its port registers (ps)"
 lappend lines ""
 lappend lines [format "%-10s %7s %9s %7s %7s %7s %9s %6s %5s %6s  %s" \

@@ -89,8 +89,22 @@ Chains 0 to 9 are core_clk flops, chains 10 and 11 the bus flops. Each chain inv
 at every stage, because the scan flops have only an inverted output. The chain lists
 are in ``build/flow/reports/scan_chains.txt`` after the stitch stage.
 
+Clock insertion
+---------------
+
+The mean clock arrival at the port registers, which is the reference of every
+port budget, was 460 ps at SS, 332 ps at TT and 259 ps at FF for ``core_clk``, and
+314, 228 and 178 ps for ``fab_clk``, in the closure run (``runs/closure.rst``). That
+run is not signed off, and its port skew on ``core_clk`` was 116 ps at SS against
+the 59 ps that the budgets assume, so these figures will move.
+
 Power
 -----
 
 The IR-drop limit of 3% per rail covers the block alone. At the SoC level the drop of
 the SoC grid adds to it, so the SoC budget must leave the block its share.
+
+In the closure run the block's own static drop was 1.79% (12.6 mV) of the 3%, fed
+over its M9 pin shapes, and the functional workload drew 50.4 mW, of which
+37.5 mW is the SRAMs' Liberty power. The SRAM views are typical only, so both
+figures are estimates.

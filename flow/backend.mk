@@ -32,8 +32,10 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 # for the nets that the router detours. A longest wire of 50 um added 3,330
 # buffers and doubled the global router's overflow passes, and the detoured
 # nets are short by their Steiner trees, so none is set.
+# Hold repair left +0.8 ps at FF with a margin of 10 ps, and routing took
+# 11 ps of it (runs/closure.rst), so the margin is 20 ps.
 export SETUP_MARGIN := 75
-export HOLD_MARGIN := 10
+export HOLD_MARGIN := 20
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
@@ -44,6 +46,11 @@ $(REPAIR_DB): $(CTS_DB) flow/repair_timing.tcl flow/session.tcl flow/repair_sdc.
 # 11. Global route. Horizontal tracks (M2, M4, M6) are what the sorter and the
 # SRAM band lack, so those layers keep the most.
 export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
+# Design-rule repair on the global-route parasitics, with the repair stage's
+# margins: the routed design had 1,169 slew pins where these parasitics showed 805
+export GRT_SLEW_MARGIN := 20
+export GRT_CAP_MARGIN := 20
+export GRT_REPAIR_ROUNDS := 2
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
 $(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
@@ -61,7 +68,10 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 # wires stay out of it: routed among the kept wires they stopped the router
 # with DRT-1231 (runs/closure.rst). The extraction runs in a session of its
 # own, because it re-encodes the wires of the database it reads.
-export ECO_SETUP_MARGIN := 10
+export ECO_SETUP_MARGIN := 25
+export ECO_HOLD_MARGIN := 3
+export ECO_HOLD_SETUP_GUARD := 40
+export ECO_HOLD_ROUNDS := 20
 ECO_SPEF := $(FLOW_DIR)/5_2_route.spef
 ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 

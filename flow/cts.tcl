@@ -195,6 +195,14 @@ proc delay_tap {iterm count} {
   }
 }
 
+proc delay_sinks {pins count} {
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pins \
+      -buffer_name clkdelay_$::delay_count -net_name clkdelay_net_$::delay_count
+    incr ::delay_count
+  }
+}
+
 # Groups by clock: {tap {leaf taps}}; an empty tap for leaves of a root tree
 set groups {}
 foreach clock_net {core_clk fab_clk} {
@@ -247,29 +255,61 @@ dict for {clock_net clock_groups} $groups {
   detailed_placement
   estimate_parasitics -placement
 
-  # Leaves nest where a repair buffer hangs below a leaf buffer. A leaf waits
-  # while one above it takes delay, since that delay reaches it too.
+  # Leaves nest where a repair buffer hangs below a leaf buffer, and the delay
+  # that an upper leaf takes reaches every leaf below it. So a leaf's tap takes
+  # the smallest deficit among its own sinks and the leaves below it, its own
+  # sinks take the rest behind a buffer of their own, and a leaf waits while a
+  # leaf above it takes delay in the same round. All
+  # deficits of a round are found before any delay goes in. Deciding leaf by
+  # leaf, on the leaf's own sinks alone, left nested leaves 60 to 120 ps late
+  # (4_1_cts of the closure run: the sorter's free-tree registers at 575 ps and
+  # the sweep control's lane_group registers at 511 ps, against a target of
+  # 455 ps).
   for {set round 0} {$round < 10} {incr round} {
     set inserted $delay_count
-    set delayed {}
+    set deficits {}
+    set upstream {}
+    set taps {}
+    set sinks_of {}
     foreach group $clock_groups {
       foreach leaf [lindex $group 1] {
         lassign $leaf tap sinks
-        set waiting 0
-        foreach net [upstream_nets $tap] {
-          if {[dict exists $delayed $net]} {
-            set waiting 1
-            break
-          }
+        set own [[[[$tap getInst] findITerm Y] getNet] getName]
+        dict set deficits $own [expr {$target - [latency $sinks]}]
+        dict set upstream $own [upstream_nets $tap]
+        dict set taps $own $tap
+        dict set sinks_of $own $sinks
+      }
+    }
+    set wanted $deficits
+    dict for {own nets} $upstream {
+      foreach net $nets {
+        if {[dict exists $wanted $net]} {
+          dict set wanted $net [expr {min([dict get $wanted $net], [dict get $deficits $own])}]
         }
-        if {$waiting} {
-          continue
+      }
+    }
+    dict for {own tap} $taps {
+      set deficit [dict get $wanted $own]
+      set own_deficit [dict get $deficits $own]
+      if {$own_deficit <= $tolerance} {
+        continue
+      }
+      set waiting 0
+      foreach net [dict get $upstream $own] {
+        if {[dict exists $wanted $net] && [dict get $wanted $net] > $tolerance} {
+          set waiting 1
+          break
         }
-        set deficit [expr {$target - [latency $sinks]}]
-        if {$deficit > $tolerance} {
-          delay_tap $tap [expr {max(1, int($deficit / $step))}]
-          dict set delayed [[[[$tap getInst] findITerm Y] getNet] getName] 1
-        }
+      }
+      if {$waiting} {
+        continue
+      }
+      if {$deficit > $tolerance} {
+        delay_tap $tap [expr {max(1, int($deficit / $step))}]
+      } else {
+        # A leaf below is already late: the leaf's own sinks take the delay
+        delay_sinks [dict get $sinks_of $own] [expr {max(1, int($own_deficit / $step))}]
       }
     }
     if {$delay_count == $inserted} {

@@ -13,8 +13,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # Resistance-aware layer assignment puts long nets on the upper layers. Without it
 # the routed estimate missed setup by 245 ps and hold by 155 ps, with it by 50 and 8.
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose -resistance_aware
-write_guides $::env(RESULTS_DIR)/5_1_route.guide
-report_wire_length -global_route -summary
 
 source flow/timing_report.tcl
 
@@ -30,10 +28,67 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 close $report
 append_report $::env(REPORTS_DIR)/5_1_global_route.txt report_design_area
 
-# No repair here. Hold repair with an incremental global route lost the
+# Design rules on the global-route parasitics. Nets that the router detours
+# come out much longer than their Steiner trees: placement parasitics showed
+# none of the 1,169 slew pins of the closure run's routed design, and these
+# parasitics show 805 report lines (runs/closure.rst). Each round repairs, and
+# the incremental route then routes the new and changed nets; the new routes
+# can detour again, so a second round takes what the first left (74 lines in
+# the trial).
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORTS_DIR)/5_1_global_route_electrical_before.txt
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_1_global_route.txt a]
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  set slew_pins [sta::max_slew_violation_count]
+  set cap_pins [sta::max_capacitance_violation_count]
+  puts $report "Design-rule round $round: $slew_pins slew and $cap_pins capacitance violations before it"
+  flush $report
+  if {$slew_pins == 0 && $cap_pins == 0} {
+    break
+  }
+  global_route -start_incremental
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  # Only new and resized cells may move. Legalization that moved 117 clock
+  # buffers and 236 hold buffers sent their nets through the incremental route,
+  # and hold at FF fell from +0.5 to -52.6 ps in the trial.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+puts $report "After the design-rule rounds: [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance violations"
+puts $report ""
+close $report
+check_placement -verbose
+write_guides $::env(RESULTS_DIR)/5_1_route.guide
+report_wire_length -global_route -summary
+
+estimate_parasitics -global_routing
+stage_summary $::env(REPORTS_DIR)/5_1_global_route.txt a \
+  "After design-rule repair and incremental global route, global-route parasitics, scan_en free" \
+  $::env(REPORTS_DIR)/5_1_global_route_electrical.txt
+
+# No timing repair here. Hold repair with an incremental global route lost the
 # resistance-aware layers (hold at FF went from +0.2 to -19.2 ps), and setup
-# repair made no progress in 30 minutes. Both are done on the extracted routed
-# design (flow/route_eco.tcl).
+# repair made no progress in 30 minutes. Setup and hold are mended by threshold
+# voltage swaps on the extracted routed design (flow/route_eco.tcl).
 
 # The technology LEF has no antenna rules, so no antenna check runs here
 # (it took 12 minutes to report nothing)

@@ -5,7 +5,8 @@
 # wires of the cell's nets (99 nets came out open that way).
 #
 # Changes that need new wires (hold and slew buffers, port registers moved to
-# other clock nets) are not made here. Routed among the kept wires, such a
+# other clock nets) are not made here; hold is mended by slower threshold
+# voltages only. Routed among the kept wires, such a
 # change stopped the detailed router twice with a pin left without access
 # (DRT-1231) on nets beside the change, and routing the whole design again took
 # 2 h 35 min (runs/closure.rst).
@@ -26,14 +27,8 @@ read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 est::set_parasitics_src detailed_routing
 
-set report [open $::env(REPORTS_DIR)/5_3_eco.txt w]
-puts $report [timing_summary "Routed, extracted parasitics, scan_en free, before the ECO"]
-puts $report ""
-puts $report [vt_summary]
-puts $report ""
-flush $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(REPORTS_DIR)/5_3_eco_electrical_before.txt
+stage_summary $::env(REPORTS_DIR)/5_3_eco.txt w "Routed, extracted parasitics, scan_en free, before the ECO" \
+  $::env(REPORTS_DIR)/5_3_eco_electrical_before.txt
 
 # Cell pins, by master, before the swaps
 set block [ord::get_db_block]
@@ -44,6 +39,82 @@ foreach inst [$block getInsts] {
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
   -repair_tns 100 -skip_last_gasp
+
+# Hold: a cell on a short path takes the next slower threshold voltage (SLVT to
+# LVT, LVT to RVT), which adds delay without a new wire. The cell chosen is the
+# one on the path with the most setup slack, and only if that slack stays above
+# ECO_HOLD_SETUP_GUARD. Hold repair proper inserts buffers, which need wires.
+proc slower_master {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+# Path ends are freed by the next search and by any change, so each round first
+# copies what it needs from them: each short endpoint, its slack, and the cells
+# on its path with their setup slack.
+set hold_swaps 0
+set hold_unfixed {}
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set short {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+      set endpoint [get_full_name [$path_end pin]]
+      set candidates {}
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_property $cell ref_name]
+        if {[get_property [get_lib_cells */$lib_cell] is_sequential] || [slower_master $lib_cell] eq ""} {
+          continue
+        }
+        lappend candidates [list $cell [get_property $pin slack_max]]
+      }
+      lappend short [list $endpoint [sta::time_sta_ui [$path_end slack]] $candidates]
+    }
+  }
+  if {$short eq {}} {
+    break
+  }
+  set changed 0
+  set swapped_now {}
+  set handled {}
+  foreach entry $short {
+    lassign $entry endpoint slack candidates
+    if {[dict exists $handled $endpoint]} {
+      continue
+    }
+    dict set handled $endpoint 1
+    set best ""
+    set best_slack $::env(ECO_HOLD_SETUP_GUARD)
+    foreach candidate $candidates {
+      lassign $candidate cell setup_slack
+      if {![dict exists $swapped_now [get_full_name $cell]] && $setup_slack > $best_slack} {
+        set best $cell
+        set best_slack $setup_slack
+      }
+    }
+    if {$best eq ""} {
+      dict set hold_unfixed $endpoint $slack
+      continue
+    }
+    dict unset hold_unfixed $endpoint
+    replace_cell $best [get_lib_cells */[slower_master [get_property $best ref_name]]]
+    dict set swapped_now [get_full_name $best] 1
+    incr hold_swaps
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+}
 
 # Every cell keeps its place and its layout
 set swapped 0
@@ -70,8 +141,12 @@ if {[dict size $before] != [llength [$block getInsts]]} {
   error "the ECO removed cells"
 }
 
-puts $report [timing_summary "After the ECO: $swapped cells swapped in place, extracted parasitics, scan_en free"]
+set report [open $::env(REPORTS_DIR)/5_3_eco.txt a]
+puts $report [timing_summary "After the ECO: $swapped cells swapped in place ($hold_swaps of them for hold), extracted parasitics, scan_en free"]
 puts $report ""
+dict for {endpoint slack} $hold_unfixed {
+  puts $report [format "Hold endpoint with no cell to slow down: %s (%.1f ps)" $endpoint $slack]
+}
 puts $report [vt_summary]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \

@@ -50,3 +50,15 @@ proc append_report {path args} {
   sta::redirect_file_end
   return -options $options $result
 }
+
+# Timing summary and cell flavours written to a stage report (access w or a),
+# and the design-rule violators to a file beside it
+proc stage_summary {path access title violators} {
+  set report [open $path $access]
+  puts $report [timing_summary $title]
+  puts $report ""
+  puts $report [vt_summary]
+  puts $report ""
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $violators
+}

@@ -60,25 +60,33 @@ proc slower_master {name} {
 set hold_swaps 0
 set hold_unfixed {}
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  set short {}
+  set ends {}
   foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
-      set endpoint [get_full_name [$path_end pin]]
-      set candidates {}
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set lib_cell [get_property $cell ref_name]
-        if {[get_property [get_lib_cells */$lib_cell] is_sequential] || [slower_master $lib_cell] eq ""} {
-          continue
-        }
-        lappend candidates [list $cell [get_property $pin slack_max]]
-      }
-      lappend short [list $endpoint [sta::time_sta_ui [$path_end slack]] $candidates]
+      lappend ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] \
+        [[$path_end path] pins]]
     }
+  }
+  # Property queries below may search again, so no path end is read after them
+  set short {}
+  foreach entry $ends {
+    lassign $entry endpoint slack pins
+    set candidates {}
+    foreach pin $pins {
+      # The clock network is no candidate: a slower clock buffer moves the
+      # arrival at every register it clocks
+      if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]] > 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $lib_cell] || [slower_master $lib_cell] eq ""} {
+        continue
+      }
+      lappend candidates [list $cell [get_property $pin slack_max]]
+    }
+    lappend short [list $endpoint $slack $candidates]
   }
   if {$short eq {}} {
     break
@@ -106,7 +114,7 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
       continue
     }
     dict unset hold_unfixed $endpoint
-    replace_cell $best [get_lib_cells */[slower_master [get_property $best ref_name]]]
+    replace_cell $best [lindex [get_lib_cells */[slower_master [get_property $best ref_name]]] 0]
     dict set swapped_now [get_full_name $best] 1
     incr hold_swaps
     set changed 1

@@ -38,24 +38,21 @@ append_report $::env(REPORTS_DIR)/5_1_global_route.txt report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/5_1_global_route_electrical_before.txt
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_1_global_route.txt a]
-for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-  set slew_pins [sta::max_slew_violation_count]
-  set cap_pins [sta::max_capacitance_violation_count]
-  puts $report "Design-rule round $round: $slew_pins slew and $cap_pins capacitance violations before it"
-  flush $report
-  if {$slew_pins == 0 && $cap_pins == 0} {
-    break
-  }
-  global_route -start_incremental
+
+# Cell masters by name, before a repair
+proc cell_masters {block} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-  # Only new and resized cells may move. Legalization that moved 117 clock
-  # buffers and 236 hold buffers sent their nets through the incremental route,
-  # and hold at FF fell from +0.5 to -52.6 ps in the trial.
+  return $masters
+}
+
+# Legalizes new and resized cells only, then routes the changed nets. A
+# legalization that also moved 117 clock buffers and 236 hold buffers sent
+# their nets through the incremental route, and hold at FF fell from +0.5 to
+# -52.6 ps in the trial.
+proc legalize_and_route {block masters} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -72,23 +69,47 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
 }
+
+set report [open $::env(REPORTS_DIR)/5_1_global_route.txt a]
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  set slew_pins [sta::max_slew_violation_count]
+  set cap_pins [sta::max_capacitance_violation_count]
+  puts $report "Design-rule round $round: $slew_pins slew and $cap_pins capacitance violations before it"
+  flush $report
+  if {$slew_pins == 0 && $cap_pins == 0} {
+    break
+  }
+  global_route -start_incremental
+  set masters [cell_masters $block]
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  legalize_and_route $block $masters
+}
 puts $report "After the design-rule rounds: [sta::max_slew_violation_count] slew and\
   [sta::max_capacitance_violation_count] capacitance violations"
 puts $report ""
 close $report
+
+# The buffers on long nets make their data earlier: in the trial hold at FF went
+# from +0.5 to -12.9 ps (46 endpoints) with setup unchanged. Hold repair on the
+# same parasitics, with the margin that detailed routing took in the closure run.
+global_route -start_incremental
+set masters [cell_masters $block]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+legalize_and_route $block $masters
+
 check_placement -verbose
 write_guides $::env(RESULTS_DIR)/5_1_route.guide
 report_wire_length -global_route -summary
 
 estimate_parasitics -global_routing
 stage_summary $::env(REPORTS_DIR)/5_1_global_route.txt a \
-  "After design-rule repair and incremental global route, global-route parasitics, scan_en free" \
+  "After design-rule and hold repair and incremental global route, global-route parasitics, scan_en free" \
   $::env(REPORTS_DIR)/5_1_global_route_electrical.txt
 
-# No timing repair here. Hold repair with an incremental global route lost the
-# resistance-aware layers (hold at FF went from +0.2 to -19.2 ps), and setup
-# repair made no progress in 30 minutes. Setup and hold are mended by threshold
-# voltage swaps on the extracted routed design (flow/route_eco.tcl).
+# No setup repair here: it made no progress in 30 minutes on these parasitics.
+# Setup is mended by threshold-voltage swaps on the extracted routed design
+# (flow/route_eco.tcl). An earlier hold repair here lost 19 ps at FF, from the
+# cells that legalization moved, which are now locked.
 
 # The technology LEF has no antenna rules, so no antenna check runs here
 # (it took 12 minutes to report nothing)

@@ -37,13 +37,15 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff model-test bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
-# Full sign-off from a clean checkout: the flow to GDS, the command, then our own
+# Full sign-off from a clean checkout: the flow to GDS, the hand-off views (which
+# sign-off compares with the committed ones in views/), the command, then our own
 # checks on the routed design; every part runs, and any failure fails the target
 SIGNOFF_OUT := build/signoff/uls_rank
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) $(FINAL_REPORTS)
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory routed-checks || status=1; \
 	exit $$status

@@ -17,13 +17,28 @@ File                              Contents
 ``uls_rank.lef``                  Abstract with the pins and one obstruction per layer over
                                   the block.
 ``uls_rank.v``                    Routed netlist without fill and tap cells.
+``uls_rank_physical.v``           Routed netlist with every cell, fill and taps included.
 ``uls_rank.spef``                 Extracted parasitics. One rule set serves both corners.
 ``uls_rank_ss.lib``               Timing model at SS.
 ``uls_rank_ff.lib``               Timing model at FF.
 ``uls_rank.func.sdc``             Functional mode constraints.
 ``uls_rank.shift.sdc``            Scan shift mode constraints.
+``timing_func.txt``,              The netlist, the SPEF and the SDC of each mode timed
+``timing_shift.txt``              again in OpenSTA (``sta``) at SS.
 ``manifest.txt``                  Commit of the build and SHA-256 of every file above.
 ================================  ==========================================================
+
+``make signoff`` builds the same views before it runs sign-off. The abstract and
+the two timing models are released in ``views/``, where each file's first line
+says that ``make handoff`` generated it. Sign-off's ``rebuilt`` check compares
+those copies with the ones just built. The GDS, the netlists and the SPEF are
+built and never committed.
+
+The timing read-back reads the netlist without physical cells, the SPEF and the
+written SDC of one mode in OpenSTA's own binary with the SS libraries. It fails
+unless the worst setup and hold slack of ``core_clk`` are within 1% (at least
+0.1 ps) of the flow's final report of that mode. With an altered reference
+(+2.0 ps on the setup line) it failed as it must.
 
 The abstract obstructs M1 to M9 over everything the block draws, which is the whole
 outline except the 2.1 um below the first row at the south edge. Nothing can be
@@ -108,3 +123,19 @@ In the closure run the block's own static drop was 1.79% (12.6 mV) of the 3%, fe
 over its M9 pin shapes, and the functional workload drew 50.4 mW, of which
 37.5 mW is the SRAMs' Liberty power. The SRAM views are typical only, so both
 figures are estimates.
+
+Not checked
+-----------
+
+* The SRAMs have typical views only. Every SRAM timing path and the SRAM power
+  rest on them, derated by 10% at SS, so those figures are estimates.
+* The GDS holds the SRAMs as empty cells, since the kit has no layout for them.
+  DRC and LVS cover the block around them, not inside them.
+* The technology LEF has no antenna rules, so no antenna check runs. The kit has
+  no current-density limits, so electromigration is not checked.
+* Sign-off's DRC reads 64 of the 320 windows of the layout. Static IR drop is
+  checked, dynamic drop is not.
+* The timing models cover the functional mode. Shift-mode timing at the SoC
+  level needs the netlist, the SPEF and ``uls_rank.shift.sdc``.
+* Scan is checked by flushing all twelve chains in simulation of the routed
+  netlist. No test patterns were generated, so stuck-at coverage is not known.

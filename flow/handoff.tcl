@@ -158,6 +158,79 @@ switch $step {
     }
   }
 
+  netlist {
+    # The routed netlist with every cell, taps and fill among them, for the
+    # SoC's layout-versus-schematic and power views
+    read_db $::env(INPUT_DB)
+    write_verilog $::env(OUTPUT)
+    set fill 0
+    foreach pattern $::env(FILL_CELLS) {
+      set channel [open $::env(OUTPUT)]
+      set text [read $channel]
+      close $channel
+      incr fill [regexp -all "\\m$pattern\\M" $text]
+    }
+    if {$fill == 0} {
+      file delete $::env(OUTPUT)
+      error "the physical netlist has no fill cell"
+    }
+    puts "Physical netlist: $fill fill cell instances"
+  }
+
+  timing {
+    # The routed netlist, the SPEF and the written SDC of one mode, read back in
+    # OpenSTA at SS, against the flow's final report of the same mode: worst
+    # setup and hold slack of core_clk within 1% (at least 0.1 ps, the report's
+    # rounding). This step runs
+    # in OpenSTA's own binary (sta), as the SoC's timing would.
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_verilog $::env(NETLIST)
+    link_design $design
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(MODE_SDC)
+
+    set reference [dict create]
+    set channel [open $::env(REFERENCE)]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^slow\s+(setup|hold)\s+core_clk\s+(\S+)} $line -> check wns]
+          && ![dict exists $reference $check]} {
+        dict set reference $check $wns
+      }
+    }
+    close $channel
+    set lines {}
+    set problems {}
+    foreach check {setup hold} delay {max min} {
+      if {![dict exists $reference $check]} {
+        error "$::env(REFERENCE) has no slow $check line for core_clk"
+      }
+      set path [lindex [find_timing_paths -path_delay $delay -path_group core_clk] 0]
+      if {$path eq ""} {
+        error "no $check path of core_clk in the read-back netlist"
+      }
+      set slack [sta::time_sta_ui [$path slack]]
+      set expected [dict get $reference $check]
+      set tolerance [expr {max(0.1, 0.01 * abs($expected))}]
+      set verdict [expr {abs($slack - $expected) <= $tolerance ? "PASS" : "FAIL"}]
+      lappend lines [format "%-6s %s %8.1f ps read back, %8.1f ps in %s, tolerance %.1f ps  %s" $check \
+        [file tail $::env(MODE_SDC)] $slack $expected [file tail $::env(REFERENCE)] $tolerance $verdict]
+      if {$verdict eq "FAIL"} {
+        lappend problems $check
+      }
+    }
+    set channel [open $::env(OUTPUT) w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+    if {[llength $problems]} {
+      file delete $::env(OUTPUT)
+      error "the read-back netlist misses the final report's slack: $problems"
+    }
+  }
+
   default {
     error "unknown HANDOFF_STEP $step"
   }

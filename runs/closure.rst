@@ -209,6 +209,80 @@ registers' sets or arrivals differ slightly; we have not traced why. Its
 header line still said late arrival and is corrected. ``make signoff`` therefore
 ended with an error, as it must.
 
+Second round: fixes before the route
+------------------------------------
+
+The closure run left hold, port skew, slew and capacitance open, and the ECO
+could not add cells. Each fix below was tried on that run's own databases
+(``4_1_cts``'s input, ``4_2_repair`` and ``5_2_route``), at SS with the stage's
+own parasitics, before it went into the flow.
+
+**Port skew: nested leaves.** The two late port registers sat on leaf nets
+below other leaf nets (repair buffers that the tree builder hangs below a leaf
+buffer). Balancing decided leaf by leaf. A lower leaf that came first took its
+delay in the same round as the leaf above it, and the upper leaf's delay, sized
+from its own early sinks, pushed every leaf below it past the target. The
+chains of the late registers show it: ``clkbuf_leaf_6_core_clk_regs`` had three
+delay buffers of its own under five of its parent's. ``flow/cts.tcl`` now finds
+all deficits of a round first. A leaf's tap takes the smallest deficit among its
+own sinks and the leaves below it, and its own sinks take the rest behind a
+buffer of their own. Trials on the closure run's placed database (placement
+parasitics, SS, mean of early and late arrival):
+
+=================================  ===================  =========================
+Balancing                          core_clk sinks       core_clk port registers
+=================================  ===================  =========================
+closure run                        445.0 to 575.4 ps    446.6 to 575.3 ps
+deficits found first               up to 531.5 ps       up to 520.7 ps
+smallest deficit below the tap     379.2 to 503.6 ps    446.6 to 474.4 ps
+own sinks take the rest            445.0 to 503.6 ps    446.6 to 474.4 ps (mean
+(committed)                                             449.9, +24.5 ps at most)
+=================================  ===================  =========================
+
+The latest sinks left (503.6 ps) are lane registers behind a clock gate, at the
+end of three repair buffers in series, and none is a port register.
+
+**Slew and capacitance: repair on global-route parasitics.** Placement
+parasitics showed no design-rule miss after repair, and global-route parasitics
+showed 805 lines on the same database (799 slew and 6 capacitance pins). The
+global-route stage now repairs design rules on its own parasitics, then
+legalizes and routes the changed nets incrementally. Trials from the closure
+run's ``4_2_repair``:
+
+======================================  =============  ======================  ===========
+Global-route stage                      Slew and cap   Setup SS                Hold SS / FF
+======================================  =============  ======================  ===========
+global route only (closure run)         805 lines      -17.5 ps (10 ends)      +12.6 / +0.5
+repair, legalization free               74 lines       -30.1 ps (28 ends)      -40.9 / -52.6
+repair, unchanged cells locked          0 (one round)  -17.5 ps (9 ends)       +12.6 / -12.9
+======================================  =============  ======================  ===========
+
+The repair resized 173 cells and put 800 buffers on 464 nets. Free
+legalization moved 117 clock buffers and 236 hold buffers to make room, and the
+incremental route then routed their nets again, which moved the clock
+arrivals. With every unchanged cell locked, only the new and resized cells
+move. The new buffers still make the data on those nets earlier, so hold at FF
+fell to -12.9 ps on 46 endpoints. Hold repair on the same parasitics, at a margin
+of 15 ps, now follows in the same stage. The hold margin after the tree rises
+from 10 to 20 ps, since routing took 11 ps of the last run's.
+
+**Routed ECO: hold by slower threshold voltages.** The ECO stays in place
+(no cell added, moved or resized). Setup now aims at +25 ps, since the ECO's
++10.1 ps became -4.3 ps in sign-off on ``s_grant_last``; on the closure run's
+routed database that took 104 swaps and reached +25.4 ps. For hold, each
+endpoint under +3 ps gives the cell on its path with the most setup slack (at
+least 40 ps) the next slower threshold voltage. Trials, same database:
+
+* The first version crashed in ``sta::Path::minMax``: a property query freed the
+  path ends that it was still reading. Path ends are now copied before any query.
+* The second swapped 215 cells, 75 of them clock buffers, since the path's pins
+  include the clock network; hold passed there, but by moving clock arrivals.
+  Pins on the clock network are now left out.
+* The third (committed) swapped 16 data cells. Hold at FF went from 4 failing
+  endpoints to 1, and the one left, ``pass_queue_data[171]/SI`` at -1.0 ps, has
+  only RVT hold buffers on its path. The report lists each endpoint that has
+  no cell to slow down.
+
 Next
 ----
 

@@ -204,9 +204,11 @@ The project's own checks (``make routed-checks``) on the same views: utilization
 shift 12 of 12 chains. The port-register skew report failed at every corner,
 with 127.5 ps at SS (93.1 TT, 72.6 FF) on ``sort_stage2_last``, against
 sign-off's 116.4 ps. It takes the mean of early and late arrival, as sign-off
-does, but its mean is 449.2 ps where sign-off's is 460.3 ps, so the two
-registers' sets or arrivals differ slightly; we have not traced why. Its
-header line still said late arrival and is corrected. ``make signoff`` therefore
+does, but its mean was that of the 187 port registers (449.2 ps), where sign-off
+counts from the mean of all the clock's registers (460.3 ps), the reference of
+the port budgets. The report now uses that mean too; on the same views it gives
+116.4 ps at SS, equal to sign-off. Its header line still said late arrival and
+is corrected. ``make signoff`` therefore
 ended with an error, as it must.
 
 Second round: fixes before the route

@@ -93,6 +93,24 @@ foreach pin [port_register_pins] {
   dict lappend by_clock $clock [list $arrival [get_full_name [get_cells -of_objects $pin]]]
 }
 
+# Every register of each clock: the port budgets count from their mean arrival
+# (the SDC's at_mean_arrival), and so does this measure
+set all_by_clock [dict create]
+foreach inst [get_cells -hierarchical *] {
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [get_property $inst ref_name]]} {
+    continue
+  }
+  set pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set clock [pin_clock $pin]
+  set arrival [clock_arrival $pin]
+  if {$clock ne "" && [string is double -strict $arrival] && ![string match -nocase *inf* $arrival]} {
+    dict lappend all_by_clock $clock $arrival
+  }
+}
+
 # Report
 set pass 1
 set lines {}
@@ -100,7 +118,7 @@ set over_limit {}
 lappend lines "Port register clock arrival at $corner: [file tail $::env(INPUT_DB)] with [file tail $::env(SPEF)]\
   ($unannotated of $nets drivers without parasitics), [file tail $::env(SDC_FILE)], propagated clocks"
 lappend lines "Rising clock edge, mean of early and late arrival with the SDC derates; limit ${percent}% of each clock's\
-  period from the mean of its port registers (ps)"
+  period from the mean arrival at all of its registers, which the port budgets count from (ps)"
 lappend lines ""
 lappend lines [format "%-10s %7s %9s %7s %7s %7s %9s %6s %5s %6s  %s" \
   clock period registers mean min max deviation limit over result "farthest register"]
@@ -113,8 +131,9 @@ dict for {clock registers} $by_clock {
     set pass 0
     continue
   }
+  set all_arrivals [dict get $all_by_clock $clock]
+  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
   set arrivals [lmap register $registers {lindex $register 0}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set ranked [lsort -real -decreasing -index 0 [lmap register $registers {
     lassign $register arrival name
     list [expr {abs($arrival - $mean)}] $arrival [string map {\\ {}} $name]

@@ -90,12 +90,10 @@ puts $report ""
 close $report
 
 # The buffers on long nets make their data earlier: in the trial hold at FF went
-# from +0.5 to -12.9 ps (46 endpoints) with setup unchanged. Hold repair on the
-# same parasitics, with the margin that detailed routing took in the closure run.
-global_route -start_incremental
-set masters [cell_masters $block]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-legalize_and_route $block $masters
+# from +0.5 to -12.9 ps (46 endpoints, SRAM write data among them) with setup
+# unchanged. Hold repair here, with the router's incremental mode on, made no
+# progress in 15 minutes on 1,774 endpoints under a 15 ps margin, so hold is
+# left to the margin of the repair stage and to the routed ECO's swaps.
 
 check_placement -verbose
 write_guides $::env(RESULTS_DIR)/5_1_route.guide
@@ -103,13 +101,12 @@ report_wire_length -global_route -summary
 
 estimate_parasitics -global_routing
 stage_summary $::env(REPORTS_DIR)/5_1_global_route.txt a \
-  "After design-rule and hold repair and incremental global route, global-route parasitics, scan_en free" \
+  "After design-rule repair and incremental global route, global-route parasitics, scan_en free" \
   $::env(REPORTS_DIR)/5_1_global_route_electrical.txt
 
 # No setup repair here: it made no progress in 30 minutes on these parasitics.
 # Setup is mended by threshold-voltage swaps on the extracted routed design
-# (flow/route_eco.tcl). An earlier hold repair here lost 19 ps at FF, from the
-# cells that legalization moved, which are now locked.
+# (flow/route_eco.tcl).
 
 # The technology LEF has no antenna rules, so no antenna check runs here
 # (it took 12 minutes to report nothing)

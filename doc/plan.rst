@@ -304,7 +304,11 @@ The global router gives the clock layers (M4 to M7) only to tree nets that drive
 register. Leaf nets route like data on M2 and up and detour where the lane channels
 are crowded, so leaf clusters are kept within 25 um and clock-gate clusters within
 60 um. The gated branches are balanced with delay buffers to a high quantile of the
-leaf latencies.
+leaf latencies. Where a repair buffer hangs a leaf net below another leaf net, the
+upper leaf's tap takes only the smallest deficit among its own sinks and the leaves
+below it, and its own sinks take the rest behind a buffer of their own, so that no
+leaf is pushed past the target. The port registers then lie within 25 ps of the
+clock's mean at placement.
 
 Scan
 ----
@@ -323,7 +327,12 @@ The flow is our own OpenROAD Tcl stages under make, with Python on OpenDB for
 floorplan, pins, macros, scan and cloning: synthesis (Yosys with read_slang),
 floorplan and pins, power grid, scan swap, global placement, register cloning, scan
 stitch, detailed placement, clock trees, timing repair, routing, ECO, fill, GDS and
-hand-off views. Each stage saves a database. LVT comes first (flops and clock
+hand-off views. Each stage saves a database. Timing repair after the tree keeps
+margins for what routing takes (75 ps of setup, 20 ps of hold, 20% of slew and
+capacitance). Global route repairs slew and capacitance again on its own
+parasitics, with every unchanged cell locked while the new buffers are legalized.
+The routed ECO only swaps threshold voltages, faster for setup and slower for
+hold, so that no wire changes. LVT comes first (flops and clock
 buffers), SLVT only where a path needs it and on at most 28% of cells, and RVT where
 slack allows, for leakage.
 

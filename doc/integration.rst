@@ -107,11 +107,13 @@ are in ``build/flow/reports/scan_chains.txt`` after the stitch stage.
 Clock insertion
 ---------------
 
-The mean clock arrival at the port registers, which is the reference of every
-port budget, was 460 ps at SS, 332 ps at TT and 259 ps at FF for ``core_clk``, and
-314, 228 and 178 ps for ``fab_clk``, in the closure run (``runs/closure.rst``). That
-run is not signed off, and its port skew on ``core_clk`` was 116 ps at SS against
-the 59 ps that the budgets assume, so these figures will move.
+The mean clock arrival at the block's registers, which is the reference of every
+port budget, was 466.9 ps at SS, 336.8 ps at TT and 262.0 ps at FF for
+``core_clk`` in the release run (``runs/release.rst``, sign-off's figures). Every
+port register lies within 24.6 ps of that mean at SS (17.3 ps at TT, 13.8 ps at
+FF), against the 58.8 ps that the budgets allow. ``fab_clk``'s port registers lie
+within 13.9 ps of its mean (315.1 ps at SS). The block is not signed off (31 slew
+pins at SS), so these figures can still move a little.
 
 Power
 -----
@@ -119,10 +121,10 @@ Power
 The IR-drop limit of 3% per rail covers the block alone. At the SoC level the drop of
 the SoC grid adds to it, so the SoC budget must leave the block its share.
 
-In the closure run the block's own static drop was 1.79% (12.6 mV) of the 3%, fed
-over its M9 pin shapes, and the functional workload drew 50.4 mW, of which
-37.5 mW is the SRAMs' Liberty power. The SRAM views are typical only, so both
-figures are estimates.
+In the release run the block's own static drop was 1.79% (12.5 mV) on VDD and
+1.73% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
+functional workload drew 51.5 mW, of which 37.5 mW is the SRAMs' Liberty power and
+1.1 mW leakage. The SRAM views are typical only, so both figures are estimates.
 
 Not checked
 -----------

@@ -94,7 +94,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; detailed route 0 violations in 5 passes
      - 0 beyond stock rules; 99 open nets from the ECO
      - 78,207 cells, 57.50%, SLVT 1.95%
+   * - `release`_
+     - ``make signoff`` on a clean clone of ``ce176b6``, moved to ``c822ce6`` during repair
+     - GDS, the whole sign-off run and the own checks
+     - +20.2 / +158.1 after the ECO's swaps (-31.5 routed before it)
+     - 0
+     - +12.8 SS, +11.4 TT, +4.2 FF
+     - 0; detailed route 0 violations in 9 passes
+     - 0 beyond stock rules; LVS pass
+     - 85,304 cells, 59.66%, SLVT 1.38%
 
+.. _release: release.rst
 .. _closure: closure.rst
 .. _routed_design: routed_design.rst
 .. _global_route: global_route.rst

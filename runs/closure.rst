@@ -288,14 +288,6 @@ least 40 ps) the next slower threshold voltage. Trials, same database:
 Next
 ----
 
-* Hold: a hold margin that repair reaches at FF, or threshold-voltage swaps to
-  slower cells on the few short paths in the in-place ECO.
-* Port skew: choose the chain ends after the tree, on leaves near the mean, or
-  balance the port registers as a group in ``flow/cts.tcl``.
-* Slew: the detours come from the crowded update-pass rows. Spread that logic
-  (padding or a lower density there) so that its nets route near their Steiner
-  trees, and repair slew at global route on the global-route parasitics.
-* The routed ECO with new cells needs a router that keeps old wires without
-  losing pin access; until then every change that needs wires stays before the
-  route.
-
+The second release run (``release.rst``) carried the second round of fixes. It
+closed setup, hold, port skew, capacitance, routing and LVS, and left 31 slew
+pins at SS, which that record follows.

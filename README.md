@@ -12,82 +12,84 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
 ## Status
 
-The design is **not signed off**. The latest whole run is the closure run
-(`runs/closure.rst`): one `make signoff` from a clean clone, which started on
-`1661b78` and was moved to `e7d0e03` before make reached the routed ECO (the two
-differ only in the ECO's script and settings). It built everything to GDS in
-2 h 16 min and took 3 h 18 min with sign-off and the project's own checks. It
-ended SIGNOFF FAIL, with 21 checks passed and routing, lvs, parasitics, slack,
-clocks and electrical failed. Every failing item has a row in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not named. The latest whole
+run is the release run (`runs/release.rst`): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone, which started on `ce176b6` and was
+moved to `c822ce6` during the repair stage, before make reached global route (the
+stages before global route are the same in both). It built everything to GDS in
+3 h 8 min, and `make signoff` took 4 h 4 min (14,631 s) with sign-off and the
+project's own checks. It ended SIGNOFF FAIL with 26 checks passed and one failed: electrical, on 31 slew
+pins at SS (5 at TT, 3 at FF). That item has its row in `signoff/pending`.
 
-- Setup closes at every corner and in both modes: +10.3 ps at SS after 36
-  threshold-voltage swaps on the routed design.
-- The 99 open nets behind the routing, lvs and parasitics failures came from the
-  way the ECO made those swaps. The flow after that run (this commit) makes them
-  on the routed database with no tool loaded. A side check on the same views then
-  passed routing, lvs and parasitics, and showed one setup miss of 4.1 ps that the
-  open nets had hidden. No whole run has read this flow yet.
-- Hold misses by 1.0 to 1.3 ps on one to three update-pass endpoints. The scan
-  inputs, the last run's misses, now hold.
-- Port skew is 116.4 ps at SS against 58.8 ps, on the head of a scan chain.
-- 1,169 pins at SS exceed the slew limit, on update-pass nets that detour.
+- Setup and hold close in both modes at SS, TT and FF: setup +20.2 ps at SS and
+  hold +4.2 ps at FF after 141 threshold-voltage swaps on the routed design.
+- Port-register skew is 24.6 ps at SS against 58.8 ps (116.4 ps in the closure
+  run), since nested clock leaves are now balanced from the bottom.
+- Routing, LVS, parasitics, DRC and IR drop pass. Capacitance passes at every corner.
+- Slew: global route now repairs on its own parasitics and leaves no pin over,
+  but detailed routing lengthens some nets again, and 31 pins at SS miss by up to
+  47.7 ps. The routed ECO has no slew step yet.
+- The hand-off views were built from the release run's final database, and the
+  abstract and the two timing models are released in `views/` under
+  `[[rebuilt]]`. The next whole run is the first to compare them.
 
-Figures are from the closure run unless the table names another run.
+Figures are from the release run (flow of `c822ce6`) unless the table names
+another run.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| core_clk setup slack, func | 850 MHz, 0 ps | +10.3 ps SS, +232.1 ps TT, +278.3 ps FF | closure, signoff slack |
-| fab_clk setup slack, func | 1.0 GHz, 0 ps | +151.8 ps SS | closure, flow's final report |
-| Hold slack, func and shift | 0 ps | -1.0 ps SS, -1.2 ps TT, -1.3 ps FF (1 to 3 endpoints) | closure, signoff slack |
-| Scan shift setup at 100 MHz | 0 ps | +5,440 ps SS | closure, signoff slack |
-| Clock tree | slew 60 ps, port registers within 5% | 36.1 ps; port skew 116.4 ps SS, 85.4 TT, 66.9 FF against 58.8 | closure, signoff clocks |
-| Slew, capacitance | Liberty and SDC limits | 1,169 slew and 11 capacitance pins over at SS (502 and 11 at TT, 308 and 11 at FF) | closure, signoff electrical |
-| Routing | no overflow, no violation, no open | global route 0 overflow; detailed route 0 violations in 5 passes, 675,720 um; 99 open nets from the ECO | closure, signoff routing |
-| DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond stock rules, 64 of 320 windows); lvs fails on the same 99 opens | closure, signoff |
-| Static IR drop | at most 3% per rail | 1.79% (12.6 mV) | closure, signoff ir |
-| Power, func workload | recorded | 50.4 mW (SRAM Liberty 37.5 mW, leakage 1.1 mW) | closure, signoff power |
-| Uncertainty, derates, port budgets | as specified | as specified in both modes | closure, signoff sdc |
-| Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | closure, signoff goals |
+| core_clk setup slack, func | 850 MHz, 0 ps | +20.2 ps SS, +200.2 ps TT, +282.8 ps FF | release, signoff slack |
+| fab_clk setup slack, func | 1.0 GHz, 0 ps | +158.1 ps SS | release, flow's final report |
+| Hold slack, func and shift | 0 ps | +12.8 ps SS, +11.4 ps TT, +4.2 ps FF | release, signoff slack |
+| Scan shift setup at 100 MHz | 0 ps | +5,374 ps SS | release, signoff slack |
+| Clock tree | slew 60 ps, port registers within 5% | 38.7 ps; port skew core_clk 24.6 ps SS, 17.3 TT, 13.8 FF against 58.8; fab_clk 13.9, 9.9, 7.7 against 50 | release, signoff clocks |
+| Slew, capacitance | Liberty and SDC limits | slew: 31 pins over at SS, 5 at TT, 3 at FF (worst 367.7 ps against 320); capacitance: none over | release, signoff electrical |
+| Routing | no overflow, no violation, no open | global route 0 overflow; detailed route 0 violations in 9 passes, 691,143 um; 0 of 86,223 nets open | release, signoff routing |
+| DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond the stock rules, 64 of 320 windows); lvs pass | release, signoff |
+| Static IR drop | at most 3% per rail | VDD 1.79% (12.5 mV), VSS 1.73% (12.1 mV) | release, signoff ir |
+| Power, func workload | recorded | 51.5 mW (SRAM Liberty 37.5 mW, leakage 1.1 mW) | release, signoff power |
+| Uncertainty, derates, port budgets | as specified | as specified in both modes | release, signoff sdc |
+| Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | release, signoff goals |
 | Last read to sorted batch | at most 18 cycles | 9 cycles | RTL localparams, unit benches |
 | Batch merge | within 4 cycles | 2 cycles | sorter unit bench |
-| SLVT share | at most 28% | 1.95% of 78,207 cells | closure, `scripts/design_report.py` |
-| Outline | 1.3:1 at 54%, die 30,590 to 30,592 um2 | die 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.92% at the floorplan | closure, signoff size; `scripts/check_floorplan.py` |
-| Utilization at the end | recorded | 57.50% (cells, taps and macros over the core) | closure, `scripts/design_report.py` |
+| SLVT share | at most 28% | 1.38% of 85,304 cells | release, `scripts/design_report.py` |
+| Outline | 1.3:1 at 54%, die 30,590 to 30,592 um2 | die 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.92% at the floorplan | release, signoff size; `scripts/check_floorplan.py` |
+| Utilization at the end | recorded | 59.66% (cells, taps and macros over the core) | release, `scripts/design_report.py` |
 | Pins | bus west and east in bit order, streams north | as specified | `scripts/check_floorplan.py` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clocks M4 to M7, grid on M1, M2, M5 to M9 | flow, signoff routing |
-| Stage floor | every stage at least 55% of the period | 1,006 to 1,059 ps routed (floor 647) | closure, `scripts/stage_report.tcl` |
-| Register fanout | at most 24 loads | 24 at most | closure, `scripts/fanout_report.py`; clones in `runs/clone_record.rst` |
-| Reset | no control output unknown after reset | 3 of 3 four-state runs on the final netlist | closure, `scripts/reset_sim.sh` |
-| Full scan | 12 chains, clock gating | 12 of 12 chains shift on the final database, 84 ICGs | closure, `scripts/scan_sim.sh` |
-| Port-register skew, own measure | 5% of the period | 127.5 ps SS, 93.1 TT, 72.6 FF (core_clk); fab_clk at most 15.0 ps | closure, `scripts/port_skew_report.tcl` |
-| Cells | measured size, four lanes | 68,631 synthesized, 78,207 placed and routed | closure, signoff size |
-| Bench, gate simulation | pass | 12 runs; gatesim 24 of 24 on both netlists | closure, signoff |
-| Mutants | 85% all, 70% control | 93.3%, control 100% | closure, signoff mutants |
-| Coverage | 90% lines and branches | 99.77% lines, 99.79% branches | closure, signoff coverage |
+| Stage floor | every stage at least 55% of the period | 1,005.3 to 1,051.8 ps routed (floor 647) | release, `scripts/stage_report.tcl` |
+| Register fanout | at most 24 loads | 24 at most | release, `scripts/fanout_report.py`; clones in `runs/clone_record.rst` |
+| Reset | no control output unknown after reset | 3 of 3 four-state runs on the final netlist | release, `scripts/reset_sim.sh` |
+| Full scan | 12 chains, clock gating | 12 of 12 chains shift on the final database, 84 ICGs | release, `scripts/scan_sim.sh` |
+| Port-register skew, own measure | 5% of the period | core_clk 24.6 ps SS, 17.3 TT, 13.8 FF; fab_clk 13.9, 9.9, 7.7 (equal to sign-off's) | release, `scripts/port_skew_report.tcl` |
+| Cells | measured size, four lanes | 68,631 synthesized, 85,304 placed and routed | release, signoff size |
+| Bench, gate simulation | pass | 12 runs; gatesim 24 of 24 on both netlists | release, signoff |
+| Mutants | 85% all, 70% control | 93.3%, control 100% | release, signoff mutants |
+| Coverage | 90% lines and branches | 99.77% lines, 99.79% branches | release, signoff coverage |
+| Hand-off timing read-back | final report's slack within 1% | func +20.3 / +12.7 ps, shift +5,388.0 / +10.5 ps setup / hold at SS, equal to the flow's final reports | release, `make handoff` (`flow/handoff.tcl`) |
 
 ## Open items
 
-Sign-off failures, each with a row in `signoff/pending`:
+Sign-off failure, with its row in `signoff/pending`:
 
-- Hold, 1.0 to 1.3 ps on update-pass registers whose capture clock is about 50 ps
-  late. Repair's 10 ps margin was not reached at FF (+0.8 ps), and routing took
-  the rest.
-- Port skew on the scan chain ends: chains now end on the free tree where they
-  can, but a chain head can still sit on a late leaf. The ends must be chosen by
-  clock arrival after the tree.
-- Slew and capacitance on update-pass nets that detour after placement. Repair
-  with 20% margins at placement leaves 1,169 pins at SS.
-- The routed ECO with new cells (hold and slew buffers, moved clock pins) could
-  not be routed among the kept wires: the router stopped twice with DRT-1231.
-  The ECO is therefore threshold-voltage swaps only, and the other classes must
-  close before the route.
+- Slew on 31 pins at SS (5 TT, 3 FF), worst 47.7 ps over the 320 ps limit. Global
+  route's repair cleared all 801 pins that its parasitics showed, but detailed
+  routing lengthens some of those nets again. The next step is a slew step in the
+  routed ECO that gives the drivers of those nets a faster threshold voltage (no
+  wire changes), or a larger slew margin at global route.
 
 Flow and hand-off:
 
-- The hand-off views (`make handoff`) have not been written from the routed
-  design, and no view is listed under `[[rebuilt]]` yet.
-- Long nets detour in the lane channels beside the back-to-back queue banks 1 and 2
-  (`runs/global_route.rst`), which is where the setup and slew misses come from.
+- The released views are from the release run. No whole run has yet compared
+  them (`[[rebuilt]]`), and `make signoff` now builds them before sign-off, which
+  the release run's make had not yet read.
+- OpenROAD has not read the abstract back against the GDS pin positions. The
+  build compares the abstract's pins with the database's.
+- Hold repair on global-route parasitics made no progress with the router's
+  incremental mode on, so hold rests on a 20 ps margin after the tree (11,264 hold
+  buffers) and on the ECO's swaps. Repair is the longest stage (77 min).
+- The routed ECO with new cells could not be routed among the kept wires
+  (DRT-1231, `runs/closure.rst`), so it swaps threshold voltages only.
 
 Verification:
 
@@ -112,10 +114,10 @@ database. `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make repair`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | back-end stages into `build/flow`; `eco` swaps threshold voltages on the routed, extracted design |
-| `make signoff` | the flow to GDS, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
+| `make signoff` | the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
 | `make routed-checks` | design report (utilization, SLVT share), stage and fanout reports, reset and scan simulations, port-register skew at SS, TT and FF on the final database and netlist |
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
-| `make handoff` | GDS, LEF, netlist, SPEF, mode SDCs and Liberty at SS and FF into `build/handoff` |
+| `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff` |
 | `make ci` | everything that CI runs |
 | `make picture`, `make routed-picture` | the placement picture and the routed layout picture (from the GDS) in `doc/images` |
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |
@@ -131,5 +133,6 @@ database. `.ci/run` installs what it needs and calls it.
 | `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases, unit benches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/` | flow stages and the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | released abstract and SS and FF timing models, generated by `make handoff` |
 | `runs/` | table and records of the runs |

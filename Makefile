@@ -20,7 +20,7 @@ groute: $(GLOBAL_ROUTE_DB)
 
 route: $(ROUTE_DB)
 
-eco: $(ECO_DB)
+eco: $(SLEW_DB)
 
 final: $(FINAL_DB) $(FINAL_REPORTS)
 

@@ -331,8 +331,10 @@ hand-off views. Each stage saves a database. Timing repair after the tree keeps
 margins for what routing takes (75 ps of setup, 20 ps of hold, 20% of slew and
 capacitance). Global route repairs slew and capacitance again on its own
 parasitics, with every unchanged cell locked while the new buffers are legalized.
-The routed ECO only swaps threshold voltages, faster for setup and slower for
-hold, so that no wire changes. LVT comes first (flops and clock
+The routed ECO swaps threshold voltages, faster for setup and slew and slower for
+hold, so that no wire changes. A net that stays over its slew limit with the
+fastest driver is long from a detour, and a second ECO stage buffers it and
+routes only the changed nets among the kept wires. LVT comes first (flops and clock
 buffers), SLVT only where a path needs it and on at most 28% of cells, and RVT where
 slack allows, for leakage.
 

@@ -72,6 +72,7 @@ export ECO_SETUP_MARGIN := 25
 export ECO_HOLD_MARGIN := 3
 export ECO_HOLD_SETUP_GUARD := 40
 export ECO_HOLD_ROUNDS := 20
+export ECO_SLEW_MARGIN := 2
 ECO_SPEF := $(FLOW_DIR)/5_2_route.spef
 ECO_DB := $(FLOW_DIR)/5_3_eco.odb
 
@@ -80,14 +81,26 @@ $(ECO_SPEF): $(ROUTE_DB) flow/eco_extract.tcl
 
 ECO_SWAPS := $(FLOW_DIR)/5_3_eco_swaps.txt
 
-$(ECO_SWAPS): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
+$(ECO_SWAPS): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
   $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,5_3_eco,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) SWAP_LIST=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
 
 $(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
 	$(call run_stage,5_4_swap,INPUT_DB=$< SWAP_LIST=$(ECO_SWAPS) OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/apply_swaps.py)
 
-# 14. Fill, final views and final timing in both modes
+# 14. Slew ECO: buffers from repair_design on the nets that the swaps leave over
+# their slew limit, and a detailed route of the changed nets among the kept
+# wires. With no such net the database passes unchanged.
+export ECO_BUFFER_SLEW_MARGIN := 20
+export ECO_BUFFER_MAX_WIRE_LENGTH := 50
+export ECO_ROUTE_ATTEMPTS := 4
+SLEW_DB := $(FLOW_DIR)/5_5_slew.odb
+
+$(SLEW_DB): $(ECO_DB) $(ECO_SPEF) flow/route_slew.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl \
+  flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_stage,5_5_slew,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_slew.tcl)
+
+# 15. Fill, final views and final timing in both modes
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_SPEF := $(FLOW_DIR)/6_final.spef
@@ -95,7 +108,7 @@ SHIFT_SDC := constraints/uls_rank.shift.sdc
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_REPORTS := $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt
 
-$(FINAL_DB): $(ECO_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(FINAL_DB): $(SLEW_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,6_1_final,INPUT_DB=$< OUTPUT_DB=$@ MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/final.tcl)
 
 # The functional report, the DEF, the netlist and the SPEF come with the database
@@ -127,4 +140,4 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
 backend_times:
-	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)
+	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 5_5_slew 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)

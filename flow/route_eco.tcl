@@ -1,15 +1,11 @@
-# Timing ECO on the routed, extracted design: threshold-voltage swaps, which
-# keep every pin and every wire in place. This session chooses the swaps and
-# writes them as a list; flow/scripts/apply_swaps.py makes them on the routed
-# database, since a swap in a session with the global router loaded drops the
-# wires of the cell's nets (99 nets came out open that way).
+# Timing and slew ECO on the routed, extracted design: threshold-voltage swaps,
+# which keep every pin and every wire in place. This session chooses the swaps
+# and writes them as a list; flow/scripts/apply_swaps.py makes them on the
+# routed database, since a swap in a session with the global router loaded
+# drops the wires of the cell's nets (99 nets came out open that way).
 #
-# Changes that need new wires (hold and slew buffers, port registers moved to
-# other clock nets) are not made here; hold is mended by slower threshold
-# voltages only. Routed among the kept wires, such a
-# change stopped the detailed router twice with a pin left without access
-# (DRT-1231) on nets beside the change, and routing the whole design again took
-# 2 h 35 min (runs/closure.rst).
+# Hold is mended by slower threshold voltages only. Nets that stay over their
+# slew limit with the fastest driver go to the buffer stage (flow/route_slew.tcl).
 #
 # The parasitics are the routed design's, extracted in a session of its own
 # (flow/eco_extract.tcl), since extraction re-encodes the wires it reads.
@@ -17,6 +13,7 @@
 read_db $::env(INPUT_DB)
 source flow/session.tcl
 source flow/timing_report.tcl
+source flow/slew.tcl
 source flow/repair_sdc.tcl
 
 # The global router's database callbacks are live on a routed design, and a
@@ -40,6 +37,55 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
   -repair_tns 100 -skip_last_gasp
 
+proc faster_master {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+    return $faster
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
+
+# Slew swaps
+# A driver steps to faster threshold voltages until every load is within the
+# limit less ECO_SLEW_MARGIN percent. Its wires stay, so the final extraction
+# gives the same slews and a small margin is enough.
+set slew_limit [design_slew_limit]
+set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_fixed [dict create]
+set slew_swaps 0
+set slew_before [slew_violators]
+set slew_nets [dict create]
+foreach entry $slew_before {
+  lassign $entry pin limit slew
+  if {$limit != $slew_limit} {
+    error "$pin has a slew limit of $limit ps, the design $slew_limit ps"
+  }
+  # A port or a clock driver is left to the buffer stage
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  if {$driver ne "" && [llength [get_property $driver clocks]] == 0} {
+    dict set slew_nets [get_full_name $driver] $driver
+  }
+}
+dict for {name driver} $slew_nets {
+  set cell [get_cells -of_objects $driver]
+  set start [get_property $cell ref_name]
+  set master $start
+  set slew [load_slew $driver]
+  while {$slew > $slew_target && [set faster [faster_master $master]] ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    set master $faster
+    set slew [load_slew $driver]
+  }
+  if {$master ne $start} {
+    incr slew_swaps
+    dict set slew_fixed [get_full_name $cell] 1
+  }
+}
+set slew_after_swaps [slew_violators]
+
 # Hold: a cell on a short path takes the next slower threshold voltage (SLVT to
 # LVT, LVT to RVT), which adds delay without a new wire. The cell chosen is the
 # one on the path with the most setup slack, and only if that slack stays above
@@ -58,6 +104,7 @@ proc slower_master {name} {
 # copies what it needs from them: each short endpoint, its slack, and the cells
 # on its path with their setup slack.
 set hold_swaps 0
+set hold_slew_refused 0
 set hold_unfixed {}
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set ends {}
@@ -104,7 +151,8 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     set best_slack $::env(ECO_HOLD_SETUP_GUARD)
     foreach candidate $candidates {
       lassign $candidate cell setup_slack
-      if {![dict exists $swapped_now [get_full_name $cell]] && $setup_slack > $best_slack} {
+      if {![dict exists $swapped_now [get_full_name $cell]] && ![dict exists $slew_fixed [get_full_name $cell]] \
+        && $setup_slack > $best_slack} {
         set best $cell
         set best_slack $setup_slack
       }
@@ -114,8 +162,17 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
       continue
     }
     dict unset hold_unfixed $endpoint
-    replace_cell $best [lindex [get_lib_cells */[slower_master [get_property $best ref_name]]] 0]
+    set master [get_property $best ref_name]
+    replace_cell $best [lindex [get_lib_cells */[slower_master $master]] 0]
     dict set swapped_now [get_full_name $best] 1
+    # A slower driver must keep its loads within the slew target
+    set output [lindex [get_pins -of_objects $best -filter "direction==output"] 0]
+    if {[load_slew $output] > $slew_target} {
+      replace_cell $best [lindex [get_lib_cells */$master] 0]
+      dict set hold_unfixed $endpoint $slack
+      incr hold_slew_refused
+      continue
+    }
     incr hold_swaps
     set changed 1
   }
@@ -149,9 +206,16 @@ if {[dict size $before] != [llength [$block getInsts]]} {
   error "the ECO removed cells"
 }
 
+set slew_after [slew_violators]
 set report [open $::env(REPORTS_DIR)/5_3_eco.txt a]
-puts $report [timing_summary "After the ECO: $swapped cells swapped in place ($hold_swaps of them for hold), extracted parasitics, scan_en free"]
+puts $report [timing_summary "After the ECO: $swapped cells swapped in place ($slew_swaps of them for slew, $hold_swaps for hold), extracted parasitics, scan_en free"]
 puts $report ""
+puts $report [format "Slew (limit %.1f ps, target %.1f ps): %d pins over the limit before the ECO, %d after the slew swaps, %d at the end" \
+  $slew_limit $slew_target [llength $slew_before] [llength $slew_after_swaps] [llength $slew_after]]
+puts $report "Hold swaps refused for the slew target: $hold_slew_refused"
+foreach entry $slew_after {
+  puts $report [format "Slew pin over its limit, left to the buffer stage: %s %.1f ps" [lindex $entry 0] [lindex $entry 2]]
+}
 dict for {endpoint slack} $hold_unfixed {
   puts $report [format "Hold endpoint with no cell to slow down: %s (%.1f ps)" $endpoint $slack]
 }

@@ -1,0 +1,169 @@
+# Slew ECO on the routed design: the nets that the threshold-voltage swaps of
+# flow/route_eco.tcl leave over their slew limit get buffers from repair_design,
+# judged on the routed design's extracted parasitics. Only those nets may be
+# buffered: every other net is dont_touch while repair runs. Only new and
+# resized cells move, the wires of the changed nets go, and the detailed router
+# routes them among the kept wires of every other net.
+#
+# The nets left over the limit are long routes whose far pins are slow from
+# wire resistance, not from their drivers (runs/slew_eco.rst).
+
+read_db $::env(INPUT_DB)
+source flow/session.tcl
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/timing_report.tcl
+source flow/slew.tcl
+source flow/repair_sdc.tcl
+
+set block [ord::get_db_block]
+
+# The threshold-voltage swaps keep every wire, so the routed design's SPEF holds
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+est::set_parasitics_src detailed_routing
+
+set report [open $::env(REPORTS_DIR)/5_5_slew.txt w]
+set violators [slew_violators]
+puts $report [format "Slew pins over their limit after the threshold-voltage swaps: %d" [llength $violators]]
+foreach entry $violators {
+  puts $report [format "  %s %.1f ps (limit %.1f ps)" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
+puts $report ""
+flush $report
+if {![llength $violators]} {
+  puts $report "No net to buffer; the database is written unchanged"
+  close $report
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# Nets to buffer: those of the pins over their limit
+set targets [dict create]
+foreach entry $violators {
+  set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
+  dict set targets [get_full_name $net] $net
+}
+
+# The global router's database callbacks are live on a routed design: its
+# incremental mode must be on before any change
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_dont_touch [get_nets -hierarchical *]
+unset_dont_touch [dict values $targets]
+# Repair buffers a net by its Steiner tree, which is about half as long as these
+# routes, so the slew margin alone left three of five nets as they were. A
+# maximum wire length splits them. Repair stops on a net whose stored guides
+# miss a pin (RSZ-0074); it then runs again on Steiner estimates of the target
+# nets, with the extracted parasitics read again for the rest.
+set repair_options [list -slew_margin $::env(ECO_BUFFER_SLEW_MARGIN) -cap_margin $::env(ECO_BUFFER_SLEW_MARGIN) \
+  -max_wire_length $::env(ECO_BUFFER_MAX_WIRE_LENGTH)]
+if {[catch {repair_design {*}$repair_options} message]} {
+  puts $report "repair_design on the extracted parasitics stopped: $message"
+  puts $report "repair_design ran again on Steiner estimates"
+  est::set_parasitics_src placement
+  repair_design {*}$repair_options
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+  est::set_parasitics_src detailed_routing
+}
+unset_dont_touch [get_nets -hierarchical *]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    error "[$net getName] is still dont_touch"
+  }
+}
+
+# Legalize the new and resized cells only: the rest is locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The signal nets of each new, resized or moved cell lose their wires
+set touched [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master x y
+    if {$old_master eq [[$inst getMaster] getName] && [list {*}[$inst getLocation]] eq [list $x $y]} {
+      continue
+    }
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set destroyed [destroy_wires [dict values $touched]]
+puts $report "Buffer stage: $new_cells new cells and $changed_cells resized or moved, on [dict size $targets] target nets;\
+  [dict size $touched] nets changed, of which $destroyed still had wires and lost them; every other net keeps its wires"
+flush $report
+
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_slew_congestion.rpt
+
+# A pin left without an access point (DRT-1231) stops the router, on a net
+# beside the change: that net loses its wires too and the route runs again
+set attempt 1
+while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_5_slew_drc.rpt} message]} {
+  if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "ECO route attempt $attempt: $message"
+  }
+  regsub -all {\\} $pin {} pin
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO route attempt $attempt stopped on $pin, which has no net here: $message"
+  }
+  set net [$iterm getNet]
+  destroy_wires [list $net]
+  puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231) at $pin;\
+    [$net getName] lost its wires and the route runs again"
+  flush $report
+  incr attempt
+}
+set violations [drt::detailed_route_num_drvs]
+puts $report "Router violations after the ECO route: $violations"
+close $report
+append_report $::env(REPORTS_DIR)/5_5_slew.txt report_wire_length -detailed_route -summary
+
+if {$violations > 0} {
+  write_db [file rootname $::env(OUTPUT_DB)]_unconverged.odb
+  error "the slew ECO's route left $violations violations; see $::env(REPORTS_DIR)/5_5_slew_drc.rpt"
+}
+write_db $::env(OUTPUT_DB)

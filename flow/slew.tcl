@@ -1,0 +1,49 @@
+# Slew checks of the routed ECO stages
+
+# Pins over their limit at any corner, as {pin limit slew}
+proc slew_violators {} {
+  set path [file join $::env(REPORTS_DIR) slew_check.txt]
+  report_check_types -max_slew -violators > $path
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $path
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> pin limit slew]} {
+      error "unparsed line of the slew check: $line"
+    }
+    lappend pins [list $pin $limit $slew]
+  }
+  return $pins
+}
+
+# Worst slew over the load pins of a driver's net, at any corner (ps)
+proc load_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    foreach corner {slow fast} {
+      sta::set_cmd_scene $corner
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  sta::set_cmd_scene slow
+  return $worst
+}
+
+# Liberty's default transition, the same on every pin, read from the check's worst pin
+proc design_slew_limit {} {
+  set path [file join $::env(REPORTS_DIR) slew_check.txt]
+  report_check_types -max_slew > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+ \((VIOLATED|MET)\)$} $text -> limit]} {
+    error "no pin in the slew check: $text"
+  }
+  return $limit
+}

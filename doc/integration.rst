@@ -46,6 +46,16 @@ routed across the block. Signal pins lie on M4 to M7 and the supply pins on M8 a
 build compares every pin of the abstract with the database and stops on any
 difference.
 
+OpenROAD then reads the abstract back with the technology LEF into a fresh
+database. Every pin shape, the supply pins' M8 and M9 shapes among them, must
+equal a pin shape (datatype 251) of the same name and layer in the GDS within one
+GDS database unit (0.25 nm), and each pin needs its label (datatype 2) on one of
+its shapes on every layer it uses. Every pin shape and label at the top of the
+GDS must belong to a pin of the abstract. The GDS names a pin shape by its net,
+so a shape is named by the label on it, or by the labels on its net's other
+shapes. The report is ``build/flow/reports/7_8_lef_gds.txt``. With one pin moved
+by 96 nm, and with one pin renamed, in a copy of the abstract it failed as it must.
+
 The timing models describe the functional mode (``scan_en`` at 0) at one corner each.
 Each is written in an OpenSTA session of its own that has loaded only that corner's
 cell libraries (the SRAMs have a typical view only, which both corners use). When

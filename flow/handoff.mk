@@ -69,8 +69,21 @@ $(HANDOFF_DIR)/timing_%.txt: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DES
 	  SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP).spef MODE_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP).$*.sdc \
 	  REFERENCE=$(REPORTS_DIR)/6_final_$*.txt OUTPUT=$@ sta -no_init -no_splash -exit flow/handoff.tcl)
 
+# The abstract read back in OpenROAD, its pins against the GDS pin shapes and labels
+HANDOFF_PINS := $(HANDOFF_WORK)/$(DESIGN_TOP).lef_pins.json
+LEF_GDS_REPORT := $(REPORTS_DIR)/7_8_lef_gds.txt
+
+$(HANDOFF_PINS): $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(TECH_LEF) flow/scripts/lef_pins.py
+	@mkdir -p $(@D)
+	$(call run_stage,7_7_lef_pins,ABSTRACT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/scripts/lef_pins.py)
+
+$(LEF_GDS_REPORT): $(HANDOFF_PINS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(KLAYOUT_TECH) flow/scripts/gds_pins.py
+	$(call run_stage,7_8_lef_gds,LEF_PINS=$< GDS=$(HANDOFF_DIR)/$(DESIGN_TOP).gds KLAYOUT_TECH=$(KLAYOUT_TECH) \
+	  REPORT=$@ $(PYTHON_EXE) flow/scripts/gds_pins.py)
+	@tail -1 $@
+
 # The models read back at both corners, then the file list with checksums
-$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_TIMING) flow/handoff.tcl
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(LEF_GDS_REPORT) flow/handoff.tcl
 	$(call run_stage,7_5_handoff_check,HANDOFF_STEP=check WORK_DIR=$(HANDOFF_WORK) \
 	  ABSTRACT=$(filter %.lef,$(HANDOFF_VIEWS)) MODELS="$(filter %_ss.lib %_ff.lib,$(HANDOFF_VIEWS))" \
 	  $(OPENROAD) flow/handoff.tcl)

@@ -103,7 +103,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; detailed route 0 violations in 9 passes
      - 0 beyond stock rules; LVS pass
      - 85,304 cells, 59.66%, SLVT 1.38%
+   * - `slew_eco`_
+     - ECO, final and hand-off stages of ``fb8dd0f`` on the release run's routed database, and ``signoff run``
+     - GDS, the whole sign-off run and the own checks
+     - +20.2 / +158.2
+     - 0
+     - +12.8 SS, +11.0 TT, +4.1 FF
+     - 0; slew stage route 0 violations in 4 passes
+     - 0 beyond stock rules; LVS pass
+     - 85,313 cells, 59.66%, SLVT 1.40%
 
+.. _slew_eco: slew_eco.rst
 .. _release: release.rst
 .. _closure: closure.rst
 .. _routed_design: routed_design.rst

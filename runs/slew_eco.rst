@@ -98,8 +98,9 @@ differ by 0.004%), and ``record`` passed against ``signoff.csv``. The lock check
 was not applicable in the side folder. The views of this build are now the
 released ones, and the row is gone from ``signoff/pending``.
 
-The stages before the ECO rebuild exactly: a whole run of ``72c9bf4`` started
-this session gave byte-equal synthesis netlists and placement, tree, repair and
-global-route databases, and the same 18,004 violations after the first pass of
-detailed route, as the release run. A whole ``make signoff`` from a clean clone
-has not yet run with the two ECO stages.
+The stages before the ECO rebuild exactly. A whole run of ``72c9bf4`` from a
+clean clone gave the same synthesis netlist and the same placement, tree,
+repair, global-route and routed databases as the release run, byte for byte,
+with the same nine router passes. Its extracted SPEF differs only in the
+``*DATE`` line, and its swap list and swapped database are equal too. A whole
+``make signoff`` from a clean clone has not yet run with the two ECO stages.

@@ -80,8 +80,8 @@ Sign-off:
 
 - No whole `make signoff` from a clean clone has run with the slew stages, so the
   block is not signed off. The slew_eco build ran the committed ECO, final and
-  hand-off stages on the release run's routed database, which the unchanged stages
-  before the ECO should rebuild exactly at the pinned thread counts.
+  hand-off stages on the release run's routed database. The stages before the ECO
+  rebuild it byte for byte: a whole run of `72c9bf4` gave the same routed database.
 - `signoff/pending` is empty. The slew row came out because nothing failed under it
   in the slew_eco build.
 

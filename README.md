@@ -74,6 +74,29 @@ database) unless the table names another run.
 | Abstract against GDS pins | every pin shape equal within 0.25 nm, every label on its pin | 1,288 signal and 2 supply pins: 1,320 shapes equal, 1,292 labels on their pins | release and slew_eco views, `make handoff` (`flow/scripts/lef_pins.py`, `flow/scripts/gds_pins.py`) |
 | Hand-off timing read-back | final report's slack within 1% | func +20.3 / +12.6 ps, shift +5,388.1 / +10.4 ps setup / hold at SS, equal to the flow's final reports | slew_eco, `make handoff` (`flow/handoff.tcl`) |
 
+## Stage report
+
+`scripts/stage_report.tcl` times every register-to-register stage of the lanes, the
+sorter and the merge on the final routed database with its extracted SPEF at SS,
+from the launching register's clock pin, against a floor of 55% of the core_clk
+period (646.8 ps). A stage is named by its capturing register: the unit it sits in,
+and the register's name up to its stage number (`sort_stage1`), else its first
+word (`key`). Paths from ports and into SRAMs are left out, and so are the SRAM
+capture registers and the sweep parameter copies, which are no pipeline stages.
+The report of the slew_eco build:
+
+| Unit | Stage | Worst path | Delay (ps) | Margin over the floor (ps) |
+|---|---|---|---|---|
+| bitonic_sort16 | batch | `u_bitonic_sort16.g_stage2[1].g_swap_copy[3].sort_stage2_swap` to `u_bitonic_sort16.batch_keys[126]` | 1,035.8 | 389.0 |
+| bitonic_sort16 | slot | `g_lane[0].u_metric_lane.key[11]` to `u_bitonic_sort16.g_slot[0].g_swap_copy[6].slot_swap` | 1,028.1 | 381.3 |
+| bitonic_sort16 | sort_stage1 | `u_bitonic_sort16.g_slot[3].g_swap_copy[6].slot_swap` to `u_bitonic_sort16.g_stage1[3].sort_stage1_keys[35]` | 1,044.0 | 397.2 |
+| bitonic_sort16 | sort_stage2 | `u_bitonic_sort16.g_stage1[3].sort_stage1_keys[42]` to `u_bitonic_sort16.g_stage2[1].g_swap_copy[1].sort_stage2_swap` | 1,042.4 | 395.6 |
+| metric_lane | key | `g_lane[1].u_metric_lane.stage1_rate[12]` to `g_lane[1].u_metric_lane.key[15]` | 1,005.3 | 358.5 |
+| metric_lane | stage1 | `g_lane[3].u_metric_lane.capture_queue[22]` to `g_lane[3].u_metric_lane.stage1_offset[5]` | 1,051.5 | 404.7 |
+| topk_merge | list | `u_topk_merge.g_stage1[3].g_swap_copy[3].merge_stage1_swap` to `u_topk_merge.list_keys[332]` | 1,051.3 | 404.5 |
+| topk_merge | merge_stage1 | `u_bitonic_sort16.batch_keys[43]` to `u_topk_merge.g_stage1[2].g_swap_copy[5].merge_stage1_swap` | 1,043.1 | 396.3 |
+| topk_merge | running | `u_topk_merge.g_stage1[3].g_swap_copy[3].merge_stage1_swap` to `u_topk_merge.g_running[3].running_keys[68]` | 1,051.3 | 404.5 |
+
 ## Open items
 
 Sign-off:

@@ -104,3 +104,9 @@ repair, global-route and routed databases as the release run, byte for byte,
 with the same nine router passes. Its extracted SPEF differs only in the
 ``*DATE`` line, and its swap list and swapped database are equal too. A whole
 ``make signoff`` from a clean clone has not yet run with the two ECO stages.
+
+The slew list is read from OpenSTA's own check, and a line that it cannot read
+stops the stage. Given a report line without its ``(VIOLATED)`` mark, in a Tcl
+session with a stand-in for the report command, it stopped with ``unparsed line
+of the slew check``. The stage's other guards (a net left dont_touch after
+repair, a retry after ``DRT-1231``) have not been seen to act.

@@ -112,6 +112,15 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; slew stage route 0 violations in 4 passes
      - 0 beyond stock rules; LVS pass
      - 85,313 cells, 59.66%, SLVT 1.40%
+   * - `slew_eco`_ (whole run)
+     - ``make signoff`` on a clean clone of ``72c9bf4``
+     - GDS, the whole sign-off run and the own checks (4 h 1 min); SIGNOFF OPEN on the slew row
+     - +20.2 / +158.1, byte-equal to the release run
+     - 0
+     - +12.8 SS, +11.4 TT, +4.2 FF
+     - 0; detailed route 0 violations in 9 passes
+     - 0 beyond stock rules; LVS pass
+     - 85,304 cells, 59.66%, SLVT 1.38%
 
 .. _slew_eco: slew_eco.rst
 .. _release: release.rst

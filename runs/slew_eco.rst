@@ -98,12 +98,23 @@ differ by 0.004%), and ``record`` passed against ``signoff.csv``. The lock check
 was not applicable in the side folder. The views of this build are now the
 released ones, and the row is gone from ``signoff/pending``.
 
-The stages before the ECO rebuild exactly. A whole run of ``72c9bf4`` from a
-clean clone gave the same synthesis netlist and the same placement, tree,
-repair, global-route and routed databases as the release run, byte for byte,
-with the same nine router passes. Its extracted SPEF differs only in the
-``*DATE`` line, and its swap list and swapped database are equal too. A whole
-``make signoff`` from a clean clone has not yet run with the two ECO stages.
+Whole run of the previous commit
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of ``72c9bf4``,
+the commit before the slew stages, with an empty build folder, and took 4 h 1 min
+(14,450 s). It rebuilt the release run byte for byte: the synthesis netlist, the
+placement, tree, repair, global-route, routed, swapped and final databases, the
+final netlist, the abstract and both timing models, with the same nine router
+passes. The routed design's SPEF differs only in its ``*DATE`` line. Sign-off
+ended::
+
+    SIGNOFF OPEN uls_rank (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+The open item was the pending slew row (the same 31 pins at SS), and
+``[[rebuilt]]`` passed, the first whole run to compare released views. The own
+checks passed. So the slew_eco build is what a whole run of the slew stages
+gives, but a whole ``make signoff`` from a clean clone has not yet run with them.
 
 The slew list is read from OpenSTA's own check, and a line that it cannot read
 stops the stage. Given a report line without its ``(VIOLATED)`` mark, in a Tcl

@@ -104,7 +104,8 @@ Sign-off:
 - No whole `make signoff` from a clean clone has run with the slew stages, so the
   block is not signed off. The slew_eco build ran the committed ECO, final and
   hand-off stages on the release run's routed database. The stages before the ECO
-  rebuild it byte for byte: a whole run of `72c9bf4` gave the same routed database.
+  rebuild it byte for byte: a whole `make signoff` of `72c9bf4` (4 h 1 min) gave the
+  same routed and final databases and views, and SIGNOFF OPEN on the old slew row.
 - `signoff/pending` is empty. The slew row came out because nothing failed under it
   in the slew_eco build.
 
@@ -112,7 +113,8 @@ Flow and hand-off:
 
 - The released views are from the slew_eco build. Its `[[rebuilt]]` check compared
   them only with the release run's views, which agree within the 1% of Liberty
-  figures.
+  figures. The whole run of `72c9bf4` passed `[[rebuilt]]` on the views of that
+  commit, so the comparison works in a whole run.
 - Hold repair on global-route parasitics made no progress with the router's
   incremental mode on, so hold rests on a 20 ps margin after the tree (11,264 hold
   buffers) and on the ECO's swaps. Repair is the longest stage (77 min).

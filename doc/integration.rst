@@ -29,8 +29,9 @@ File                              Contents
 ================================  ==========================================================
 
 ``make signoff`` builds the same views before it runs sign-off. The abstract and
-the two timing models are released in ``views/``, from the slew_eco build
-(``runs/slew_eco.rst``), where each file's first line
+the two timing models are released in ``views/``. They equal byte for byte the
+views of the release 1.0 run (``runs/release_1_0.rst``), and were first committed
+from the slew_eco build (``runs/slew_eco.rst``), which that run repeated. Each file's first line
 says that ``make handoff`` generated it. Sign-off's ``rebuilt`` check compares
 those copies with the ones just built. The GDS, the netlists and the SPEF are
 built and never committed.
@@ -120,12 +121,10 @@ Clock insertion
 
 The mean clock arrival at the block's registers, which is the reference of every
 port budget, was 466.9 ps at SS, 336.8 ps at TT and 262.0 ps at FF for
-``core_clk`` in the slew_eco build (``runs/slew_eco.rst``, sign-off's figures),
-the same to 0.1 ps as in the release run. Every port register lies within 24.6 ps
-of that mean at SS (17.3 ps at TT, 13.8 ps at FF), against the 58.8 ps that the
+``core_clk`` in the release 1.0 run (``runs/release_1_0.rst``, sign-off's
+figures). Every port register lies within 24.6 ps of that mean at SS (17.3 ps at TT, 13.8 ps at FF), against the 58.8 ps that the
 budgets allow. ``fab_clk``'s port registers lie within 13.9 ps of its mean
-(315.1 ps at SS). The block is not signed off until a whole run repeats that
-build, so these figures can still move a little.
+(315.1 ps at SS).
 
 Power
 -----
@@ -133,7 +132,7 @@ Power
 The IR-drop limit of 3% per rail covers the block alone. At the SoC level the drop of
 the SoC grid adds to it, so the SoC budget must leave the block its share.
 
-In the slew_eco build, as in the release run, the block's own static drop was
+In the release 1.0 run, the block's own static drop was
 1.79% (12.5 mV) on VDD and 1.73% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
 functional workload drew 51.5 mW, of which 37.5 mW is the SRAMs' Liberty power and
 1.1 mW leakage. The SRAM views are typical only, so both figures are estimates.

@@ -122,6 +122,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 85,304 cells, 59.66%, SLVT 1.38%
 
+   * - `release_1_0`_
+     - ``make signoff`` on a clean clone of ``c339685`` (release 1.0)
+     - GDS, the whole sign-off run and the own checks (4 h 57 min); SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +20.2 / +158.2
+     - 0
+     - +12.8 SS, +11.0 TT, +4.1 FF
+     - 0; detailed route 0 violations in 9 passes, slew stage 0 in 4
+     - 0 beyond stock rules; LVS pass
+     - 85,313 cells, 59.66%, SLVT 1.40%
+
+.. _release_1_0: release_1_0.rst
 .. _slew_eco: slew_eco.rst
 .. _release: release.rst
 .. _closure: closure.rst

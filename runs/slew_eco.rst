@@ -121,3 +121,6 @@ stops the stage. Given a report line without its ``(VIOLATED)`` mark, in a Tcl
 session with a stand-in for the report command, it stopped with ``unparsed line
 of the slew check``. The stage's other guards (a net left dont_touch after
 repair, a retry after ``DRT-1231``) have not been seen to act.
+
+The release 1.0 run (``release_1_0.rst``) has since run ``make signoff`` from a
+clean clone with the slew stages and repeated this build byte for byte.

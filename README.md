@@ -12,67 +12,66 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not named, because no whole
-`make signoff` from a clean clone has yet run with the routed ECO's slew stages.
+The design is **signed off**, and this is **release 1.0** (see below). One whole
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of `c339685` ended
+SIGNOFF PASS, `signoff run --release` on the same run's views ended SIGNOFF PASS,
+and the project's own checks (`make routed-checks`) passed on them.
+`signoff/pending` holds no row.
 
-The latest whole run is the release run (`runs/release.rst`), one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone that started on `ce176b6` and was moved
-to `c822ce6` during repair. It ended SIGNOFF FAIL on one check, electrical, with 31
-slew pins over the limit at SS (5 at TT, 3 at FF). Detailed routing had made those
-nets longer than global route, which had repaired them.
+Closed: every target in the table below, at SS, TT and FF in both modes. Open:
+the weaknesses listed under Open items, none of which fails a check.
 
-The routed ECO now closes slew (`runs/slew_eco.rst`). Drivers of nets over the limit
-step to faster threshold voltages, and the five nets that stay over are long
-detours that a new stage (`5_5_slew`) buffers and routes again among the kept
-wires. On the release run's routed database, the committed flow of `fb8dd0f` built
-the ECO stages, the final database, GDS and hand-off views in a side folder. The
-`signoff run` on that build (the slew_eco build) gave:
-
-- no slew or capacitance pin over its limit at SS, TT or FF (worst slew 319.5 ps at
-  SS against 320);
-- setup +20.2 ps at SS and hold +4.1 ps at FF, in both modes;
-- every other check passing, `[[rebuilt]]` and the record among them. The one failure
-  was the pending row for slew, under which nothing failed any more, so the row is
-  removed and `signoff/pending` is empty.
-
-The views in `views/` are from that build. The next whole run from a clean clone
-must repeat it and is the one that can sign the block off.
-
-Figures are from the slew_eco build (flow of `fb8dd0f` on the release run's routed
-database) unless the table names another run.
+Figures are from the release 1.0 run (`runs/release_1_0.rst`) of `c339685` unless
+the table names another source.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| core_clk setup slack, func | 850 MHz, 0 ps | +20.2 ps SS, +199.7 ps TT, +282.8 ps FF | slew_eco, signoff slack |
-| fab_clk setup slack, func | 1.0 GHz, 0 ps | +158.2 ps SS | slew_eco, flow's final report |
-| Hold slack, func and shift | 0 ps | +12.8 ps SS, +11.0 ps TT, +4.1 ps FF | slew_eco, signoff slack |
-| Scan shift setup at 100 MHz | 0 ps | +5,374 ps SS | slew_eco, signoff slack |
-| Clock tree | slew 60 ps, port registers within 5% | 38.7 ps; port skew core_clk 24.6 ps SS, 17.3 TT, 13.8 FF against 58.8; fab_clk 13.9, 9.9, 7.7 against 50 | slew_eco, signoff clocks |
-| Slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF (worst slew 319.5 ps at SS against 320, worst load 17.9 fF against 23.04); the release run had 31 slew pins over at SS | slew_eco, signoff electrical |
-| Routing | no overflow, no violation, no open | global route 0 overflow; detailed route 0 violations in 9 passes (release), the slew stage's route 0 in 4 passes; 690,915 um | slew_eco, signoff routing |
-| DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond the stock rules, 64 of 320 windows); lvs pass | slew_eco, signoff |
-| Static IR drop | at most 3% per rail | VDD 1.79% (12.5 mV), VSS 1.73% (12.1 mV) | slew_eco, signoff ir |
-| Power, func workload | recorded | 51.5 mW (SRAM Liberty 37.5 mW, leakage 1.1 mW) | slew_eco, signoff power |
-| Uncertainty, derates, port budgets | as specified | as specified in both modes | slew_eco, signoff sdc |
-| Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | slew_eco, signoff goals |
+| core_clk setup slack, func | 850 MHz, 0 ps | +20.2 ps SS, +199.7 ps TT, +282.8 ps FF | release 1.0, signoff slack |
+| fab_clk setup slack, func | 1.0 GHz, 0 ps | +158.2 ps SS | release 1.0, flow's final report |
+| Hold slack, func and shift | 0 ps | +12.8 ps SS, +11.0 ps TT, +4.1 ps FF | release 1.0, signoff slack |
+| Scan shift setup at 100 MHz | 0 ps | +5,374 ps SS | release 1.0, signoff slack |
+| Clock tree | slew 60 ps, port registers within 5% | 38.7 ps; port skew core_clk 24.6 ps SS, 17.3 TT, 13.8 FF against 58.8; fab_clk 13.9, 9.9, 7.7 against 50 | release 1.0, signoff clocks |
+| Slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF (worst slew 319.5 ps at SS against 320, worst load 17.9 fF against 23.04) | release 1.0, signoff electrical |
+| Routing | no overflow, no violation, no open | global route 0 overflow; detailed route 0 violations in 9 passes, the slew stage's route 0 in 4 passes; 690,915 um | release 1.0, signoff routing |
+| DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond the stock rules, 64 of 320 windows); lvs pass | release 1.0, signoff |
+| Static IR drop | at most 3% per rail | VDD 1.79% (12.5 mV), VSS 1.73% (12.1 mV) | release 1.0, signoff ir |
+| Power, func workload | recorded | 51.5 mW (SRAM Liberty 37.5 mW, leakage 1.1 mW) | release 1.0, signoff power |
+| Uncertainty, derates, port budgets | as specified | as specified in both modes | release 1.0, signoff sdc |
+| Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | release 1.0, signoff goals |
 | Last read to sorted batch | at most 18 cycles | 9 cycles | RTL localparams, unit benches |
 | Batch merge | within 4 cycles | 2 cycles | sorter unit bench |
-| SLVT share | at most 28% | 1.40% of 85,313 cells | slew_eco, `scripts/design_report.py` |
-| Outline | 1.3:1 at 54%, die 30,590 to 30,592 um2 | die 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.92% at the floorplan | release, signoff size; `scripts/check_floorplan.py` |
-| Utilization at the end | recorded | 59.66% (cells, taps and macros over the core) | slew_eco, `scripts/design_report.py` |
+| SLVT share | at most 28% | 1.40% of 85,313 cells | release 1.0, `scripts/design_report.py` |
+| Outline | 1.3:1 at 54%, die 30,590 to 30,592 um2 | die 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.92% at the floorplan | release 1.0, signoff size; `scripts/check_floorplan.py` |
+| Utilization at the end | recorded | 59.66% (cells, taps and macros over the core) | release 1.0, `scripts/design_report.py` |
 | Pins | bus west and east in bit order, streams north | as specified | `scripts/check_floorplan.py` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clocks M4 to M7, grid on M1, M2, M5 to M9 | flow, signoff routing |
-| Stage floor | every stage at least 55% of the period | 1,005.3 to 1,051.5 ps routed (floor 647) | slew_eco, `scripts/stage_report.tcl` |
-| Register fanout | at most 24 loads | 24 at most | slew_eco, `scripts/fanout_report.py`; clones in `runs/clone_record.rst` (release) |
-| Reset | no control output unknown after reset | 3 of 3 four-state runs on the final netlist | slew_eco, `scripts/reset_sim.sh` |
-| Full scan | 12 chains, clock gating | 12 of 12 chains shift on the final database, 84 ICGs | slew_eco, `scripts/scan_sim.sh` |
-| Port-register skew, own measure | 5% of the period | core_clk 24.6 ps SS, 17.3 TT, 13.8 FF; fab_clk 13.9, 9.9, 7.7 (equal to sign-off's) | slew_eco, `scripts/port_skew_report.tcl` |
-| Cells | measured size, four lanes | 68,631 synthesized, 85,304 placed and routed, 85,313 after the slew stage | slew_eco, signoff size |
-| Bench, gate simulation | pass | 12 runs; gatesim 24 of 24 on both netlists | release, signoff |
-| Mutants | 85% all, 70% control | 93.3%, control 100% | release, signoff mutants |
-| Coverage | 90% lines and branches | 99.77% lines, 99.79% branches | release, signoff coverage |
-| Abstract against GDS pins | every pin shape equal within 0.25 nm, every label on its pin | 1,288 signal and 2 supply pins: 1,320 shapes equal, 1,292 labels on their pins | release and slew_eco views, `make handoff` (`flow/scripts/lef_pins.py`, `flow/scripts/gds_pins.py`) |
-| Hand-off timing read-back | final report's slack within 1% | func +20.3 / +12.6 ps, shift +5,388.1 / +10.4 ps setup / hold at SS, equal to the flow's final reports | slew_eco, `make handoff` (`flow/handoff.tcl`) |
+| Stage floor | every stage at least 55% of the period | 1,005.3 to 1,051.5 ps routed (floor 647) | release 1.0, `scripts/stage_report.tcl` |
+| Register fanout | at most 24 loads | 24 at most | release 1.0, `scripts/fanout_report.py`; clones in `runs/clone_record.rst` |
+| Reset | no control output unknown after reset | 3 of 3 four-state runs on the final netlist | release 1.0, `scripts/reset_sim.sh` |
+| Full scan | 12 chains, clock gating | 12 of 12 chains shift on the final database, 84 ICGs | release 1.0, `scripts/scan_sim.sh` |
+| Port-register skew, own measure | 5% of the period | core_clk 24.6 ps SS, 17.3 TT, 13.8 FF; fab_clk 13.9, 9.9, 7.7 (equal to sign-off's) | release 1.0, `scripts/port_skew_report.tcl` |
+| Cells | measured size, four lanes | 68,631 synthesized, 85,304 placed and routed, 85,313 after the slew stage | release 1.0, signoff size |
+| Bench, gate simulation | pass | 12 runs; gatesim 24 of 24 on both netlists | release 1.0, signoff bench and gatesim |
+| Mutants | 85% all, 70% control | 93.3%, control 100% | release 1.0, signoff mutants |
+| Coverage | 90% lines and branches | 99.77% lines, 99.79% branches | release 1.0, signoff coverage |
+| Abstract against GDS pins | every pin shape equal within 0.25 nm, every label on its pin | 1,288 signal and 2 supply pins: 1,320 shapes equal, 1,292 labels on their pins | release 1.0, `make handoff` (`flow/scripts/lef_pins.py`, `flow/scripts/gds_pins.py`) |
+| Hand-off timing read-back | final report's slack within 1% | func +20.3 / +12.6 ps, shift +5,388.1 / +10.4 ps setup / hold at SS, equal to the flow's final reports | release 1.0, `make handoff` (`flow/handoff.tcl`) |
+
+## Release 1.0
+
+Release 1.0 is commit `c339685`: the design, flow, constraints and views whose
+figures this README gives. Later commits add only the records of its run.
+
+- Release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+  `c339685` with an empty build folder. Verdict: SIGNOFF PASS (29 passed;
+  frozen, antenna, levels, faults and record not applicable). Wall time 17,793 s
+  (4 h 57 min), exit 0. `runs/signoff.csv` is its record.
+- `signoff run signoff/uls_rank.toml --release` on that run's build and views:
+  SIGNOFF PASS (30 passed, record among them; frozen, antenna, levels and
+  faults not applicable), 50 min.
+- `make routed-checks` on the same views: all passed. `make clone-record` in the
+  same clone left `runs/clone_record.rst` unchanged.
+- Record: `runs/release_1_0.rst`, with stage times and report excerpts.
 
 ## Stage report
 
@@ -83,7 +82,7 @@ period (646.8 ps). A stage is named by its capturing register: the unit it sits 
 and the register's name up to its stage number (`sort_stage1`), else its first
 word (`key`). Paths from ports and into SRAMs are left out, and so are the SRAM
 capture registers and the sweep parameter copies, which are no pipeline stages.
-The report of the slew_eco build:
+The report of the release 1.0 run:
 
 | Unit | Stage | Worst path | Delay (ps) | Margin over the floor (ps) |
 |---|---|---|---|---|
@@ -101,25 +100,21 @@ The report of the slew_eco build:
 
 Sign-off:
 
-- No whole `make signoff` from a clean clone has run with the slew stages, so the
-  block is not signed off. The slew_eco build ran the committed ECO, final and
-  hand-off stages on the release run's routed database. The stages before the ECO
-  rebuild it byte for byte: a whole `make signoff` of `72c9bf4` (4 h 1 min) gave the
-  same routed and final databases and views, and SIGNOFF OPEN on the old slew row.
-- `signoff/pending` is empty. The slew row came out because nothing failed under it
-  in the slew_eco build.
+- The SRAMs have typical views only, so every SRAM timing path, the power and
+  the IR drop are estimates (sign-off's notes say so on every run).
+- The worst slew at SS is 319.5 ps against 320 ps, on a net that was not over the
+  limit before the ECO, so the ECO's 2% margin did not apply to it. Setup at SS
+  has 20.2 ps and hold at FF 4.1 ps: a change to the routed design can break them.
 
 Flow and hand-off:
 
-- The released views are from the slew_eco build. Its `[[rebuilt]]` check compared
-  them only with the release run's views, which agree within the 1% of Liberty
-  figures. The whole run of `72c9bf4` passed `[[rebuilt]]` on the views of that
-  commit, so the comparison works in a whole run.
+- The released views equal the release 1.0 run's byte for byte. They were first
+  committed from the slew_eco build, which the release 1.0 run repeated exactly.
 - Hold repair on global-route parasitics made no progress with the router's
   incremental mode on, so hold rests on a 20 ps margin after the tree (11,264 hold
-  buffers) and on the ECO's swaps. Repair is the longest stage (77 min).
-- The worst slew at SS is 319.5 ps on a net that was not over the limit before the
-  ECO, so the ECO's 2% margin did not apply to it.
+  buffers) and on the ECO's swaps. Repair is the longest stage (70 min).
+- The slew stage's guards (a net left dont_touch after repair, a new route after
+  `DRT-1231`) have not been seen to act: no run has needed them.
 
 Verification:
 

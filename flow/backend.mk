@@ -8,7 +8,9 @@ export FAST_LIBS ?= $(call cell_libs,$(VT_LIST),FF)
 
 # 9. Clock trees
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_WIRE_LENGTH := 40
+export CTS_UPPER_WIRE_LENGTH := 80
 export CTS_CLUSTER_SIZE := 16
 export CTS_CLUSTER_DIAMETER := 25
 export CTS_GATE_CLUSTER_SIZE := 4
@@ -19,7 +21,10 @@ export MACRO_CLOCK_PIN := clk
 export MACRO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP := 20
-export CTS_BALANCE_TOLERANCE := 8
+# Leaves within 15 ps of the target take no delay buffer. At 8 ps they took
+# 250 more and the spread between p5 and p95 did not shrink
+# (runs/clock_tree_1_1.rst).
+export CTS_BALANCE_TOLERANCE := 15
 export CTS_BALANCE_QUANTILE := 0.95
 CTS_DB := $(FLOW_DIR)/4_1_cts.odb
 

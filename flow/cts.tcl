@@ -39,16 +39,120 @@ foreach inst [$block getInsts] {
 
 # No non-default rules: double-spaced clock nets, which the delay buffers below
 # would inherit, made the global router detour the tree around the congested
-# sorter and lane channels
+# sorter and lane channels. No dummy loads: they only even out the loads of
+# the branches, which the balancing below evens out anyway.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -apply_ndr none
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# The builder's own latency balancing delays the small gates and the free
+# registers with BUFx8 chains of up to seven stages, which put them 40 to 80 ps
+# past the large gated trees that they wait for. We take the chains out, and
+# the balancing below delays each gate by what it lacks.
+set builder_delays 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_buffer $inst
+    incr builder_delays
+  }
+}
+
+# Root buffers at the clock ports. The SDC drives each port through a BUFx2,
+# which on its own drove the 60 to 120 um of wire to the first tree buffer.
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+foreach clock_net {core_clk fab_clk} {
+  set net [$block findNet $clock_net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $loads \
+    -buffer_name clkbuf_port_$clock_net -net_name clkbuf_port_${clock_net}_net
+  set root [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set port_box [[lindex [[$block findBTerm $clock_net] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $root setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$root_master getWidth])}] \
+    [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+  $root setPlacementStatus PLACED
+}
+
+# Nets of the tree that drive no flop
+proc upper_nets {net} {
+  set nets {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+      set leaf 1
+    } elseif {[string match BUF* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[upper_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {!$leaf} {
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
+set upper {}
+foreach clock_net {core_clk fab_clk} {
+  foreach name [upper_nets [$block findNet $clock_net]] {
+    dict set upper $name 1
+  }
+}
 
 # The small gated trees leave leaf wires of up to 100 um, whose resistance gives
 # 120 ps of slew at SS; we buffer them before balancing
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+
+# The repair takes no list of nets. Its buffers on the upper nets come out
+# again, since they added up to five weak stages to some branches and none to
+# others, and a second pass buffers only the upper wires that are longer
+# still.
+set upper_repairs 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(wire|max_length)[0-9]+$} [$inst getName]]
+        && [dict exists $upper [[[$inst findITerm A] getNet] getName]]} {
+      remove_buffer $inst
+      incr upper_repairs
+      set removed 1
+    }
+  }
+}
+repair_clock_nets -max_wire_length $::env(CTS_UPPER_WIRE_LENGTH)
 
 # Walk of a tree through its buffers: leaf nets (those that drive flops) and
 # clock gates
@@ -142,10 +246,11 @@ foreach entry $macro_pins {
 global_connect
 detailed_placement
 
-# Balance. The builder leaves the gated trees up to 130 ps apart, so we delay
-# early sinks with buffer chains: first at each clock gate or SRAM buffer, by
-# what brings its latest leaf to the target, then at each leaf buffer. The
-# target is a high quantile of the leaf latencies (SS, mean of early and late).
+# Balance. With the builder's chains out, the small gated trees and the free
+# registers arrive 60 to 150 ps before the large gated trees, so we delay early
+# sinks with buffer chains: first at each clock gate or SRAM buffer, by what
+# brings its latest leaf to the target, then at each leaf buffer. The target is
+# a high quantile of the leaf latencies (SS, mean of early and late).
 proc latency {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -375,6 +480,8 @@ foreach entry $macro_pins {
 puts $report [join $macro_report "\n"]
 puts $report ""
 puts $report "Balancing:"
+puts $report "  builder's delay buffers taken out: $builder_delays"
+puts $report "  repair buffers taken off the upper nets: $upper_repairs"
 puts $report [join $balance_report "\n"]
 puts $report ""
 set slews {}
@@ -382,16 +489,51 @@ foreach pin [concat $flop_pins [lmap entry $macro_pins {sta_pin [lindex $entry 0
   lappend slews [get_property $pin slew_max_rise]
 }
 puts $report [format "Largest clock-pin slew: %.1f ps" [tcl::mathfunc::max {*}$slews]]
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk(buf|load|delay)} [$inst getName] -> kind]} {
-    dict incr buffers "$kind [[$inst getMaster] getName]"
+
+# Cells of a tree below a net, clock gates included
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend cells {*}[tree_cells [$output getNet]]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set cells {}
+set area 0.0
+set micron [$block getDbUnitsPerMicron]
+foreach clock_net {core_clk fab_clk} {
+  foreach inst [tree_cells [$block findNet $clock_net]] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set kind gate
+    } elseif {![regexp {^(clkbuf_port|clkbuf_macro|clkbuf|clkdelay|clkload|delaybuf|wire|max_length)} [$inst getName] -> kind]} {
+      set kind other
+    }
+    dict incr cells [format "%-8s %-12s %s" $clock_net $kind [$master getName]]
+    if {$kind ne "gate"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    }
   }
 }
-puts $report "Tree cells:"
-dict for {kind count} $buffers {
-  puts $report [format "  %-36s %5d" $kind $count]
+puts $report "Tree cells (clkbuf the builder's, clkbuf_port and clkbuf_macro ours, wire and"
+puts $report "max_length the repair's, clkdelay the balancing's):"
+foreach key [lsort [dict keys $cells]] {
+  puts $report [format "  %-48s %5d" $key [dict get $cells $key]]
 }
+puts $report [format "Tree cell area, clock gates aside: %.1f um2" $area]
 close $report
 report_clock_skew -setup -digits 1 >> $::env(REPORTS_DIR)/4_cts_clocks.txt
 report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/4_cts_clocks.txt

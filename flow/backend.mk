@@ -9,6 +9,7 @@ export FAST_LIBS ?= $(call cell_libs,$(VT_LIST),FF)
 # 9. Clock trees
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_GATE_CELL := ICGx4_ASAP7_75t_L
 export CTS_MAX_WIRE_LENGTH := 40
 export CTS_UPPER_WIRE_LENGTH := 80
 export CTS_CLUSTER_SIZE := 16

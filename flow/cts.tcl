@@ -76,6 +76,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates drive their trees directly. The builder puts a BUFx8 behind each
+# gate, one more stage on every gated tree, and the gate takes its place as an
+# ICGx4 (CTS_GATE_CELL). Synthesis may not use that size, but the tree may.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set gate_roots 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      remove_buffer [[lindex $loads 0] getInst]
+      incr gate_roots
+    }
+    $inst swapMaster $gate_master
+  }
+}
+
 # Root buffers at the clock ports. The SDC drives each port through a BUFx2,
 # which on its own drove the 60 to 120 um of wire to the first tree buffer.
 set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
@@ -481,6 +498,7 @@ puts $report [join $macro_report "\n"]
 puts $report ""
 puts $report "Balancing:"
 puts $report "  builder's delay buffers taken out: $builder_delays"
+puts $report "  clock gates driving their trees directly: $gate_roots"
 puts $report "  repair buffers taken off the upper nets: $upper_repairs"
 puts $report [join $balance_report "\n"]
 puts $report ""

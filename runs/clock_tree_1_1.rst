@@ -58,10 +58,10 @@ flops. The gates 25 to 58 um away drive flops spread over 115 to 209 um, where
 moving the gate would shorten the tree little, so it was not tried.
 
 Levels on the way to the earliest gate (``u_back_gate``) and to a free register,
-in trial 0 and in the committed tree (trial 15):
+in trial 0 and in trial 15, the committed tree before its gate step:
 
 ======================================  ===========================  ===========================
-Stage                                   Trial 0 (release script)     Trial 15 (committed)
+Stage                                   Trial 0 (release script)     Trial 15
 ======================================  ===========================  ===========================
 Port wire to first tree buffer          2 repair buffers, 71.2 ps    BUFx16f at the port, 43.0 ps
 Gate ``u_back_gate`` CLK                200.6 ps, 6 stages           198.2 ps, 4 stages
@@ -81,28 +81,35 @@ Fix
 * keeps the 40 um repair for leaf nets only, since the repair takes no list of
   nets. Its buffers on nets that drive no flop come out again, and a second
   pass at 80 um (``CTS_UPPER_WIRE_LENGTH``) buffers only the longer upper wires;
+* takes out the BUFx8 that the builder puts behind each clock gate and makes
+  the gate an ICGx4 (``CTS_GATE_CELL``), which drives its tree directly. That
+  took 23 ps off the mean insertion, 136 delay buffers and 84 tree buffers
+  (trial 17 against trial 15);
 * leaves a leaf alone within 15 ps of the target (``CTS_BALANCE_TOLERANCE``,
   was 8). At 8 ps (trial 12) core_clk took 252 more delay buffers and its p5 to
   p95 spread was 19.4 ps against 17.7 ps at 15 ps (trial 13);
 * counts every tree cell by kind and reports their area. The release report
   missed the builder's delay buffers and the repair buffers.
 
-The committed script run by ``make cts`` gives a report identical to trial 15::
+Trial 17 ran the committed code (its copy differs only in comments and one
+report line). Without the gate step, the committed script run by ``make cts``
+in the clone gave a report identical to trial 15. Trial 17's report::
 
-    core_clk    7174 sinks  min  360.1  p5  362.4  mean  372.1  p95  380.2  max  431.0 ps
+    core_clk    7174 sinks  min  336.1  p5  340.3  mean  348.6  p95  357.2  max  406.4 ps
     bus_stage1   528 sinks  min  243.8  p5  244.3  mean  252.7  p95  260.7  max  261.1 ps
     bus_stage2   528 sinks  min  244.0  p5  244.4  mean  253.7  p95  258.8  max  259.0 ps
 
       builder's delay buffers taken out: 28
-      repair buffers taken off the upper nets: 62
-      core_clk target 376.0 ps, 958 delay buffers, 653 leaves
+      repair buffers taken off the upper nets: 64
+      core_clk target 354.0 ps, 822 delay buffers, 653 leaves
       fab_clk  target 258.5 ps, 48 delay buffers, 67 leaves
-    Largest clock-pin slew: 50.6 ps
+    Largest clock-pin slew: 50.5 ps
+    Tree cell area, clock gates aside: 230.0 um2
 
-The core_clk maximum of 431 ps is a single flop
+In trial 15 the core_clk maximum (431 ps) was a single flop
 (``g_lane[1].u_metric_lane.capture_user[9]``) placed 60 um from the rest of its
-gated group, which the repair reaches through three buffers. The next latest
-flops are in the ``g_write[0]`` gated tree at 417 ps.
+gated group, which the repair reaches through three buffers, and the next
+latest flops were in the ``g_write[0]`` gated tree at 417 ps.
 
 Results
 -------
@@ -115,35 +122,37 @@ given. Skew is ``report_clock_skew`` at SS; on core_clk its worst setup pair is
 a flop launching into a clock gate's enable.
 
 ====================================  ==============================  ==============================
-Figure                                Release 1.0 (``c339685``)       Trial 15 (committed)
+Figure                                Release 1.0 (``c339685``)       Trial 17 (committed)
 ====================================  ==============================  ==============================
-core_clk min / p5 / mean / p95 / max  445.0 / 447.3 / 454.2 / 463.6   360.1 / 362.4 / 372.1 / 380.2
-                                      / 503.6 ps                      / 431.0 ps
+core_clk min / p5 / mean / p95 / max  445.0 / 447.3 / 454.2 / 463.6   336.1 / 340.3 / 348.6 / 357.2
+                                      / 503.6 ps                      / 406.4 ps
 bus_stage1 min / mean / max           310.4 / 316.4 / 324.0 ps        243.8 / 252.7 / 261.1 ps
 bus_stage2 min / mean / max           307.0 / 314.4 / 325.5 ps        244.0 / 253.7 / 259.0 ps
-SRAM clock pins                       447.8 to 463.6 ps               361.6 to 376.7 ps
-Setup skew, core_clk / fab_clk        312.0 / 70.5 ps                 236.1 / 60.2 ps
-Hold skew, core_clk / fab_clk         185.4 / -100.4 ps               -141.8 / -85.0 ps
-Delay buffers                         1,106 BUFx2 + 34 BUFx8          1,006 BUFx2
+SRAM clock pins                       447.8 to 463.6 ps               340.5 to 352.1 ps
+Setup skew, core_clk / fab_clk        312.0 / 70.5 ps                 216.6 / 60.2 ps
+Hold skew, core_clk / fab_clk         185.4 / -100.4 ps               -148.4 / -85.0 ps
+Delay buffers                         1,106 BUFx2 + 34 BUFx8          870 BUFx2
 Dummy loads                           411                             0
 Repair buffers                        158                             103
-Tree buffers (builder, SRAM, ports)   862                             864
-All tree cells, gates aside           2,571, 348.9 um2                1,973, 254.7 um2
-Largest clock-pin slew                50.6 ps                         50.6 ps
-Hold worst, SS / FF                   -49.0 / -33.8 ps                -49.4 / -35.6 ps
-Hold endpoints < 20 / 10 / 5 ps, SS   1,271 / 837 / 756               1,006 / 731 / 678
-Hold endpoints < 20 / 10 / 5 ps, FF   7,981 / 2,531 / 1,908           7,817 / 2,135 / 1,506
-Hold endpoints < 0 ps, SS / FF        691 / 1,425                     661 / 1,106
-Setup WNS / TNS, SS                   -70.6 / -5,094.0 ps             -68.0 / -2,770.4 ps
+Tree buffers (builder, SRAM, ports)   862                             780
+Clock gates                           84 ICGx1                        84 ICGx4
+All tree cells, gates aside           2,571, 348.9 um2                1,753, 230.0 um2
+Largest clock-pin slew                50.6 ps                         50.5 ps
+Hold worst, SS / FF                   -49.0 / -33.8 ps                -33.8 / -29.6 ps
+Hold endpoints < 20 / 10 / 5 ps, SS   1,271 / 837 / 756               920 / 690 / 633
+Hold endpoints < 20 / 10 / 5 ps, FF   7,981 / 2,531 / 1,908           7,598 / 2,033 / 1,503
+Hold endpoints < 0 ps, SS / FF        691 / 1,425                     596 / 1,236
+Setup WNS / TNS, SS                   -70.6 / -5,094.0 ps             -61.1 / -1,938.5 ps
 Hold buffers after ``make repair``    11,264                          see below
 ====================================  ==============================  ==============================
 
-Insertion fell by 82 ps on core_clk and by 61 to 64 ps on fab_clk, and the
-tree lost 23% of its cells and 27% of its area. The delay buffers fell by only 12%:
-without the builder's chains each small gate and each free-register leaf takes
-its own BUFx2 chain. Hold improved less than insertion. Of the 7,981 FF
-endpoints below 20 ps in release 1.0, 5,584 are scan inputs (SI), whose short
-shift paths stay below the 20 ps repair margin on any balanced tree.
+Insertion fell by 106 ps on core_clk and by 61 to 64 ps on fab_clk, and the
+tree lost 32% of its cells and 34% of its area. The delay buffers fell by 24%
+only: without the builder's chains each small gate and each free-register leaf
+takes its own BUFx2 chain. Hold improved less than insertion. Of the 7,981 FF
+endpoints below 20 ps in release 1.0, 5,584 are scan inputs (SI) on short
+shift paths, and the tree alone does not lift those past the 20 ps repair
+margin: 7,598 endpoints remain below it.
 
 Trials
 ------
@@ -171,8 +180,9 @@ Trial  Change                                                Outcome
        8 / 15 ps
 14     trial 13 with the 80 um upper pass, chains kept       379 to 440 ps, 656 + 26 delay buffers,
        and trimmed while their p20 stays on target           setup WNS -85.4 ps
-15     trial 13 with the 80 um upper pass                    committed
+15     trial 13 with the 80 um upper pass                    360 to 431 ps, 958 + 48 delay buffers
 16     trial 14 with the p50                                 373 to 444 ps, 648 + 24 delay buffers
+17     trial 15, gates as ICGx4 without their root BUFx8     committed
 =====  ====================================================  ==================================================
 
 Trial 14 cut the delay buffers by 40% by keeping most of the builder's chains,
@@ -185,10 +195,10 @@ Not done or not checked
 -----------------------
 
 Global and detailed routing, timing on routed parasitics and sign-off have not
-run on the new tree. The upper nets now carry unbuffered wires of up to 154 um
-half-perimeter. Slew at tree-cell inputs reaches 108.8 ps, with 28 inputs above
-80 ps against 7 in release 1.0 (116.1 ps worst), all far below the 320 ps limit.
-Clock gates keep their ICGx1 size and the root BUFx8 that the builder puts after
-each; removing that buffer behind an upsized gate could take a stage off every
-gated tree and was not tried. The free registers still wait behind chains of up
-to 11 BUFx2.
+run on the new tree. In trial 15 the upper nets carry unbuffered wires of up to
+154 um half-perimeter, and slew at tree-cell inputs reaches 108.8 ps, with 28
+inputs above 80 ps against 7 in release 1.0 (116.1 ps worst), all far below the
+320 ps limit. Trial 17 was not walked cell by cell.
+The ICGx4 gates drive their trees' first level directly; their output slew
+was not read apart from the clock-pin slews below them. The free registers
+still wait behind chains of up to 11 BUFx2 (trial 15).

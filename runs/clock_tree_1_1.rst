@@ -143,7 +143,10 @@ Hold endpoints < 20 / 10 / 5 ps, SS   1,271 / 837 / 756               920 / 690 
 Hold endpoints < 20 / 10 / 5 ps, FF   7,981 / 2,531 / 1,908           7,598 / 2,033 / 1,503
 Hold endpoints < 0 ps, SS / FF        691 / 1,425                     596 / 1,236
 Setup WNS / TNS, SS                   -70.6 / -5,094.0 ps             -61.1 / -1,938.5 ps
-Hold buffers after ``make repair``    11,264                          see below
+Hold endpoints found by repair        7,964                           7,589
+Hold buffers (``hold*``)              11,264                          9,984
+After repair: setup SS, hold SS / FF  +54.6 / +26.6 / +12.3 ps        +62.6 / +34.9 / +12.4 ps
+Repair stage time, four threads       4,643 s                         1,867 s
 ====================================  ==============================  ==============================
 
 Insertion fell by 106 ps on core_clk and by 61 to 64 ps on fab_clk, and the
@@ -152,7 +155,15 @@ only: without the builder's chains each small gate and each free-register leaf
 takes its own BUFx2 chain. Hold improved less than insertion. Of the 7,981 FF
 endpoints below 20 ps in release 1.0, 5,584 are scan inputs (SI) on short
 shift paths, and the tree alone does not lift those past the 20 ps repair
-margin: 7,598 endpoints remain below it.
+margin: 7,598 endpoints remain below it. Repair at the flow's 20 ps hold
+margin (``make repair`` on trial 17's database, committed scripts) inserted
+9,984 hold buffers, 11% fewer than release 1.0, and ended with the same FF
+hold and 8 ps more setup. On trial 15's tree, made by ``make cts`` in the
+clone, it inserted 10,189::
+
+    [INFO RSZ-0046] Found 7589 endpoints with hold violations.
+        final |       0 |    9984 |            0 |    +4.5% |  20.001 |   0.000 | u_bank_seq.tag_job$_SDFF_PP0_/SI
+    [INFO RSZ-0032] Inserted 9984 hold buffers.
 
 Trials
 ------

@@ -53,7 +53,7 @@ signoff: $(FINAL_GDS) $(FINAL_REPORTS)
 # Our own checks on the routed design
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 .PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final \
-  port-skew clone-record
+  port-skew clone-record hold-origin
 routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew
 
 design-report: $(FINAL_DB)
@@ -80,6 +80,12 @@ port-skew: $(FINAL_DB) $(FINAL_SPEF)
 	  CORNER=$$corner INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) VT_LIST="$(VT_LIST)" \
 	    $(OPENROAD) scripts/port_skew_report.tcl || status=1; \
 	done; exit $$status
+
+# Hold buffers of the final database by the corner and margin that asked for them
+HOLD_LIST := $(REPORTS_DIR)/hold_buffers.txt
+hold-origin: $(CTS_DB) $(FINAL_DB)
+	HOLD_LIST=$(HOLD_LIST) $(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
+	INPUT_DB=$(CTS_DB) HOLD_LIST=$(HOLD_LIST) $(OPENROAD) scripts/hold_origin.tcl
 
 # Register clones, from the databases before cloning and after routing
 clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)

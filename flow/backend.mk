@@ -38,10 +38,14 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 # for the nets that the router detours. A longest wire of 50 um added 3,330
 # buffers and doubled the global router's overflow passes, and the detoured
 # nets are short by their Steiner trees, so none is set.
-# Hold repair left +0.8 ps at FF with a margin of 10 ps, and routing took
-# 11 ps of it (runs/closure.rst), so the margin is 20 ps.
+# Hold repair uses the RVT delay cells, and a second pass after legalization
+# gives back what the moves took. With BUFx2 and a 20 ps margin the repair
+# added 11,264 cells, with the delay cells 7,180, and with a 10 ps margin 2,462
+# (runs/hold_repair.rst); the routed ECO's slower threshold voltages take what
+# routing costs after that.
 export SETUP_MARGIN := 75
-export HOLD_MARGIN := 20
+export HOLD_MARGIN := 10
+export HOLD_CELLS := HB*xp67_ASAP7_75t_R
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb

@@ -19,7 +19,18 @@ flush $report
 # Steiner trees where the router detours
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Hold buffers are the kit's RVT delay cells, three times the delay of a BUFx2
+# for 40% more area; every other repair leaves them alone
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalizing the new cells took 6 to 8 ps of the margin at FF, so a second
+# pass restores it after the first legalization
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

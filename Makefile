@@ -53,8 +53,9 @@ signoff: $(FINAL_GDS) $(FINAL_REPORTS)
 # Our own checks on the routed design
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 .PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final \
-  port-skew clone-record hold-origin
-routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew
+  port-skew slew-check clone-record hold-origin
+routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew \
+  slew-check
 
 design-report: $(FINAL_DB)
 	$(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
@@ -79,6 +80,13 @@ port-skew: $(FINAL_DB) $(FINAL_SPEF)
 	@status=0; for corner in $(PORT_SKEW_CORNERS); do \
 	  CORNER=$$corner INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) VT_LIST="$(VT_LIST)" \
 	    $(OPENROAD) scripts/port_skew_report.tcl || status=1; \
+	done; exit $$status
+
+# Worst slew against 98% of its limit, one session a corner; every corner runs
+slew-check: $(FINAL_DB) $(FINAL_SPEF)
+	@status=0; for corner in $(PORT_SKEW_CORNERS); do \
+	  CORNER=$$corner INPUT_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) VT_LIST="$(VT_LIST)" \
+	    $(OPENROAD) scripts/slew_report.tcl || status=1; \
 	done; exit $$status
 
 # Hold buffers of the final database by the corner and margin that asked for them

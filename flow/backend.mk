@@ -101,15 +101,34 @@ $(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
 
 # 14. Slew ECO: buffers from repair_design on the nets that the swaps leave over
 # their slew limit, and a detailed route of the changed nets among the kept
-# wires. With no such net the database passes unchanged.
+# wires. With no such net the database passes unchanged. A round's result is
+# extracted and checked by the next round, since the new routes can come out
+# long; the third round only checks.
+export SLEW_TARGET := 313.6
 export ECO_BUFFER_SLEW_MARGIN := 20
 export ECO_BUFFER_MAX_WIRE_LENGTH := 50
 export ECO_ROUTE_ATTEMPTS := 4
+export ECO_SLEW_ROUNDS := 3
 SLEW_DB := $(FLOW_DIR)/5_5_slew.odb
+SLEW_INPUTS := flow/route_slew.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
+  $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+slew_round = $(call run_stage,5_5_slew_$(1),SLEW_ROUND=$(1) INPUT_DB=$(2) ECO_SPEF=$(3) OUTPUT_DB=$(4) \
+  $(OPENROAD_ROUTE) flow/route_slew.tcl)
 
-$(SLEW_DB): $(ECO_DB) $(ECO_SPEF) flow/route_slew.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl \
-  flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
-	$(call run_stage,5_5_slew,INPUT_DB=$< ECO_SPEF=$(ECO_SPEF) OUTPUT_DB=$@ $(OPENROAD_ROUTE) flow/route_slew.tcl)
+$(FLOW_DIR)/5_5_slew_1.odb: $(ECO_DB) $(ECO_SPEF) $(SLEW_INPUTS)
+	$(call slew_round,1,$<,$(ECO_SPEF),$@)
+
+$(FLOW_DIR)/5_5_slew_%.spef: $(FLOW_DIR)/5_5_slew_%.odb flow/eco_extract.tcl
+	$(call run_stage,5_5_extract_$*,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
+
+$(FLOW_DIR)/5_5_slew_2.odb: $(FLOW_DIR)/5_5_slew_1.odb $(FLOW_DIR)/5_5_slew_1.spef $(SLEW_INPUTS)
+	$(call slew_round,2,$<,$(FLOW_DIR)/5_5_slew_1.spef,$@)
+
+$(FLOW_DIR)/5_5_slew_3.odb: $(FLOW_DIR)/5_5_slew_2.odb $(FLOW_DIR)/5_5_slew_2.spef $(SLEW_INPUTS)
+	$(call slew_round,3,$<,$(FLOW_DIR)/5_5_slew_2.spef,$@)
+
+$(SLEW_DB): $(FLOW_DIR)/5_5_slew_3.odb
+	cp $< $@
 
 # 15. Fill, final views and final timing in both modes
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -150,5 +169,8 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 .PHONY: backend backend_times
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
+BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 5_5_slew_1 \
+  5_5_extract_1 5_5_slew_2 5_5_extract_2 5_5_slew_3 6_1_final 6_2_shift_report 6_3_gds
+
 backend_times:
-	@cat $(foreach stage,4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 5_5_slew 6_1_final 6_2_shift_report 6_3_gds,$(LOG_DIR)/$(stage).time)
+	@cat $(foreach stage,$(BACKEND_STAGES),$(LOG_DIR)/$(stage).time)

@@ -9,3 +9,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)]
 set_false_path -from [get_clocks core_clk] -through [get_ports $::env(SCAN_ENABLE)] -to [get_clocks fab_clk]
 set_false_path -from [get_clocks fab_clk] -through [get_ports $::env(SCAN_ENABLE)] -to [get_clocks core_clk]
+
+# Slew limit at 98% of Liberty's 320 ps, so that the routed design keeps that
+# much in hand at every corner
+set_max_transition $::env(SLEW_TARGET) [current_design]

@@ -24,7 +24,8 @@ read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 est::set_parasitics_src detailed_routing
 
-set report [open $::env(REPORTS_DIR)/5_5_slew.txt w]
+set stage 5_5_slew_$::env(SLEW_ROUND)
+set report [open $::env(REPORTS_DIR)/$stage.txt w]
 set violators [slew_violators]
 puts $report [format "Slew pins over their limit after the threshold-voltage swaps: %d" [llength $violators]]
 foreach entry $violators {
@@ -37,6 +38,13 @@ if {![llength $violators]} {
   close $report
   write_db $::env(OUTPUT_DB)
   exit
+}
+
+# A buffered net's new route can come out over the limit, so each round's
+# routed result is extracted and checked by the next; the last round only checks
+if {$::env(SLEW_ROUND) >= $::env(ECO_SLEW_ROUNDS)} {
+  close $report
+  error "[llength $violators] slew pins still over their limit after [expr {$::env(SLEW_ROUND) - 1}] buffer rounds"
 }
 
 # Nets to buffer: those of the pins over their limit
@@ -135,13 +143,13 @@ puts $report "Buffer stage: $new_cells new cells and $changed_cells resized or m
 flush $report
 
 global_route -end_incremental -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/5_5_slew_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
 # A pin left without an access point (DRT-1231) stops the router, on a net
 # beside the change: that net loses its wires too and the route runs again
 set attempt 1
 while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_5_slew_drc.rpt} message]} {
+    -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
   if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
     error "ECO route attempt $attempt: $message"
   }
@@ -160,10 +168,10 @@ while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbos
 set violations [drt::detailed_route_num_drvs]
 puts $report "Router violations after the ECO route: $violations"
 close $report
-append_report $::env(REPORTS_DIR)/5_5_slew.txt report_wire_length -detailed_route -summary
+append_report $::env(REPORTS_DIR)/$stage.txt report_wire_length -detailed_route -summary
 
 if {$violations > 0} {
   write_db [file rootname $::env(OUTPUT_DB)]_unconverged.odb
-  error "the slew ECO's route left $violations violations; see $::env(REPORTS_DIR)/5_5_slew_drc.rpt"
+  error "the slew ECO's route left $violations violations; see $::env(REPORTS_DIR)/${stage}_drc.rpt"
 }
 write_db $::env(OUTPUT_DB)

@@ -34,16 +34,7 @@ proc load_slew {driver} {
   return $worst
 }
 
-# Liberty's default transition, the same on every pin, read from the check's worst pin
+# The design's slew limit: Liberty's 320 ps less the 2% that flow/repair_sdc.tcl keeps
 proc design_slew_limit {} {
-  set path [file join $::env(REPORTS_DIR) slew_check.txt]
-  report_check_types -max_slew > $path
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  file delete $path
-  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+ \((VIOLATED|MET)\)$} $text -> limit]} {
-    error "no pin in the slew check: $text"
-  }
-  return $limit
+  return $::env(SLEW_TARGET)
 }

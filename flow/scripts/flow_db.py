@@ -39,7 +39,7 @@ def dbu(block, value):
     return int(round(value * block.getDbUnitsPerMicron()))
 
 
-REPEATER = re.compile(r"^(BUF|INV|HB)x")
+REPEATER = re.compile(r"^(BUF|INV|HB\d)x")
 
 
 def is_repeater(inst):

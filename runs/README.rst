@@ -132,6 +132,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 85,313 cells, 59.66%, SLVT 1.40%
 
+   * - `baseline_1_0`_
+     - ``make signoff`` on a clean clone of ``c339685`` (release 1.0), rebuilt as the baseline of hold buffers, clock trees and power
+     - GDS, the whole sign-off run and the own checks; SIGNOFF PASS, figures equal to release 1.0's
+     - +20.2 / +158.2
+     - 0
+     - +12.8 SS, +11.0 TT, +4.1 FF
+     - 0; detailed route 0 violations in 9 passes, slew stage 0 in 4
+     - 0 beyond stock rules; LVS pass
+     - 85,313 cells, 59.66%, SLVT 1.40%; 11,264 hold buffers, 2,655 clock-tree cells
+
+.. _baseline_1_0: baseline_1_0.rst
 .. _release_1_0: release_1_0.rst
 .. _slew_eco: slew_eco.rst
 .. _release: release.rst

@@ -70,59 +70,7 @@ proc legalize_and_route {block masters} {
   estimate_parasitics -global_routing
 }
 
-# Nets over an SRAM are left to the routed slew ECO. The repair can put a
-# buffer over the macro before legalization, and the incremental route of a pin
-# inside the macro's blockage stops the router (GRT-0183, a heap underflow in
-# its 3D maze stage, a fault of this router version).
-set micron [$block getDbUnitsPerMicron]
-set inset [expr {round($::env(GRT_MACRO_INSET) * $micron)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
-  }
-}
-set over_macro {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  foreach box $macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      lappend over_macro $net
-      break
-    }
-  }
-}
-
 set report [open $::env(REPORTS_DIR)/5_1_global_route.txt a]
-puts $report "Nets over an SRAM, left to the routed slew ECO: [llength $over_macro]"
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   set slew_pins [sta::max_slew_violation_count]
   set cap_pins [sta::max_capacitance_violation_count]
@@ -133,13 +81,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   set masters [cell_masters $block]
-  foreach net $over_macro {
-    $net setDoNotTouch 1
-  }
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-  foreach net $over_macro {
-    $net setDoNotTouch 0
-  }
   legalize_and_route $block $masters
 }
 puts $report "After the design-rule rounds: [sta::max_slew_violation_count] slew and\

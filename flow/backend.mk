@@ -38,14 +38,15 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 # for the nets that the router detours. A longest wire of 50 um added 3,330
 # buffers and doubled the global router's overflow passes, and the detoured
 # nets are short by their Steiner trees, so none is set.
-# Hold repair uses the RVT delay cells, and a second pass after legalization
-# gives back what the moves took. With BUFx2 and a 20 ps margin the repair
-# added 11,264 cells, with the delay cells 7,180, and with a 10 ps margin 2,462
-# (runs/hold_repair.rst); the routed ECO's slower threshold voltages take what
-# routing costs after that.
+# Hold repair uses the RVT delay cells where setup keeps its margin, and a
+# second pass after legalization gives back what the moves took. On release
+# 1.0's tree, BUFx2 at a 20 ps margin took 11,264 cells, the delay cells 7,180,
+# and the delay cells at a 10 ps margin 2,462 (runs/hold_repair.rst); the
+# routed ECO's slower threshold voltages take what routing costs after that.
 export SETUP_MARGIN := 75
 export HOLD_MARGIN := 10
 export HOLD_CELLS := HB*xp67_ASAP7_75t_R
+export HOLD_CELL_REACH := 5
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb

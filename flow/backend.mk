@@ -78,8 +78,10 @@ $(ROUTE_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/timing_report.tcl
 # extracted parasitics, which keep every pin and wire. Changes that need new
 # wires stay out of it: routed among the kept wires they stopped the router
 # with DRT-1231 (runs/closure.rst). The extraction runs in a session of its
-# own, because it re-encodes the wires of the database it reads.
-export ECO_SETUP_MARGIN := 25
+# own, because it re-encodes the wires of the database it reads. The ECO
+# reached +25.3 ps at a 25 ps margin in release 1.0, and the slew stage and the
+# final extraction left +20.2 ps; 35 ps keeps the final slack above that.
+export ECO_SETUP_MARGIN := 35
 export ECO_HOLD_MARGIN := 3
 export ECO_HOLD_SETUP_GUARD := 40
 export ECO_HOLD_ROUNDS := 20

@@ -132,10 +132,12 @@ Power
 The IR-drop limit of 3% per rail covers the block alone. At the SoC level the drop of
 the SoC grid adds to it, so the SoC budget must leave the block its share.
 
-In the release 1.0 run, the block's own static drop was
-1.79% (12.5 mV) on VDD and 1.73% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
-functional workload drew 51.5 mW, of which 37.5 mW is the SRAMs' Liberty power and
-1.1 mW leakage. The SRAM views are typical only, so both figures are estimates.
+In the release 1.0 run, the block's own static drop was 1.79% (12.5 mV) on VDD and
+1.73% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
+functional workload drew 51.5 mW, of which 37.5 mW is the SRAMs' (19.5 mW from their
+Liberty views and 18.0 mW that the limits add per macro, 3.0 mW for each queue bank
+and 1.5 mW for each user bank) and 1.1 mW leakage. The SRAM views are typical only,
+so both figures are estimates.
 
 Not checked
 -----------

@@ -300,25 +300,39 @@ register tree, since a separate macro tree clocks them far from their flops and 
 hold buffers. fab_clk feeds only the two bus columns, balanced to each other because
 both sit on port paths.
 
+Each clock port drives a BUFx16f placed at the port, because the SDC's BUFx2 driver
+cannot drive the 60 to 120 um of wire to the first tree buffer. The builder places
+no dummy loads, and its own delay chains, which balanced the clock gates against
+the free registers 40 to 80 ps past the large gated trees, are taken out. A clock
+gate drives its tree directly as an ICGx4, without the builder's buffer behind it.
+Long-wire repair splits leaf nets at 40 um and upper nets only above 80 um, so that
+no branch takes a string of weak repair buffers that its neighbours lack. The
+gated branches are then balanced with BUFx2 delay buffers to a high quantile of the
+leaf latencies, and a leaf within 15 ps of that target takes none. Where a repair
+buffer hangs a leaf net below another leaf net, the upper leaf's tap takes only the
+smallest deficit among its own sinks and the leaves below it, and its own sinks
+take the rest behind a buffer of their own, so that no leaf is pushed past the
+target. The five grant_update gates, with 318 to 544 flops each spread over most of
+the die, set the insertion delay: about 350 ps at SS at placement, against about
+455 ps before these changes (``runs/clock_tree_1_1.rst``).
+
 The global router gives the clock layers (M4 to M7) only to tree nets that drive no
 register. Leaf nets route like data on M2 and up and detour where the lane channels
 are crowded, so leaf clusters are kept within 25 um and clock-gate clusters within
-60 um. The gated branches are balanced with delay buffers to a high quantile of the
-leaf latencies. Where a repair buffer hangs a leaf net below another leaf net, the
-upper leaf's tap takes only the smallest deficit among its own sinks and the leaves
-below it, and its own sinks take the rest behind a buffer of their own, so that no
-leaf is pushed past the target. The port registers then lie within 25 ps of the
-clock's mean at placement.
+60 um.
 
 Scan
 ----
 
-Every flop is a scan flop (SDFH, which has only QN, so the chains invert). The twelve
-chains never mix clock domains. Ten carry core flops and two the bus (528 each), split
-from the synthesized counts so that the longest chain is as short as possible, and
-stitched by location after cloning. Within a chain the flops of one clock gate follow
-each other, because a shift path between two gated branches needs hold buffers for
-their skew. No chain ends on a synchronizer's first stage.
+Every flop is a scan flop (SDFH, which has only QN, so the chains invert). The
+twelve chains never mix clock domains. Ten carry core flops and two the bus (528
+each), split from the synthesized counts so that the longest chain is as short as
+possible, and stitched by location after cloning. Within a chain the flops of one
+clock gate follow each other, because a shift path between two gated branches needs
+hold buffers for their skew. No chain ends on a synchronizer's first stage. A shift
+path from one flop's QN to the next flop's SI on the same leaf has 15 to 20 ps of
+hold slack at FF, so hold repair's margin decides whether it takes a hold cell
+(``runs/hold_repair.rst``).
 
 Flow
 ----
@@ -327,16 +341,25 @@ The flow is our own OpenROAD Tcl stages under make, with Python on OpenDB for
 floorplan, pins, macros, scan and cloning: synthesis (Yosys with read_slang),
 floorplan and pins, power grid, scan swap, global placement, register cloning, scan
 stitch, detailed placement, clock trees, timing repair, routing, ECO, fill, GDS and
-hand-off views. Each stage saves a database. Timing repair after the tree keeps
-margins for what routing takes (75 ps of setup, 20 ps of hold, 20% of slew and
-capacitance). Global route repairs slew and capacitance again on its own
-parasitics, with every unchanged cell locked while the new buffers are legalized.
-The routed ECO swaps threshold voltages, faster for setup and slew and slower for
-hold, so that no wire changes. A net that stays over its slew limit with the
-fastest driver is long from a detour, and a second ECO stage buffers it and
-routes only the changed nets among the kept wires. LVT comes first (flops and clock
-buffers), SLVT only where a path needs it and on at most 28% of cells, and RVT where
-slack allows, for leakage.
+hand-off views. Each stage saves a database.
+
+Timing repair after the tree keeps margins for what routing takes: 75 ps of setup,
+10 ps of hold, and 20% of slew and capacitance against a slew limit of 313.6 ps,
+98% of Liberty's. Hold repair uses the kit's RVT delay cells (HB4xp67), which
+give the most delay per area, only where setup keeps its 75 ps margin, and BUFx2
+elsewhere. Every hold cell then moves to the middle of its loads, so that the
+weak delay cell never drives a long wire, and a second pass after legalization
+restores what the moves took. Global route repairs slew and capacitance again on
+its own parasitics, with every unchanged cell locked while the new buffers are
+legalized.
+
+The routed ECO swaps threshold voltages, faster for setup (to a 35 ps margin) and
+slew and slower for hold, so that no wire changes. A net that stays over its slew
+limit with the fastest driver is long from a detour, and the slew stage buffers it
+and routes only the changed nets among the kept wires. Its result is extracted and
+checked again, up to three rounds, because the new routes can come out long too.
+LVT comes first (flops and clock buffers), SLVT only where a path needs it and on
+at most 28% of cells, and RVT where slack allows, for leakage.
 
 Verification
 ------------

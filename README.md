@@ -12,17 +12,22 @@ its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
 ## Status
 
-The design is **signed off**, and this is **release 1.0** (see below). One whole
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of `c339685` ended
-SIGNOFF PASS, `signoff run --release` on the same run's views ended SIGNOFF PASS,
-and the project's own checks (`make routed-checks`) passed on them.
+Release 1.0 is **signed off**: one whole `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of `c339685` ended SIGNOFF PASS, `signoff run --release` on
+the same run's views ended SIGNOFF PASS, and the project's own checks
+(`make routed-checks`) passed on them. It stays buildable (see Release 1.0
+below).
+
+Release 1.1 is **in progress** on main and is **not signed off**. It is a new
+implementation of the same RTL, outline, pins, clocks, constraints and limits,
+for area and power: a lower clock tree without dummy loads or the builder's
+delay chains, hold repair with the kit's delay cells at a 10 ps margin, and a
+slew target of 98% of the limit. Its whole `make signoff` has not run yet; the
+trial runs and their figures are in the Release 1.1 section and in `runs/`.
+
+The table below gives release 1.0's figures, from the release 1.0 run
+(`runs/release_1_0.rst`) of `c339685` unless it names another source.
 `signoff/pending` holds no row.
-
-Closed: every target in the table below, at SS, TT and FF in both modes. Open:
-the weaknesses listed under Open items, none of which fails a check.
-
-Figures are from the release 1.0 run (`runs/release_1_0.rst`) of `c339685` unless
-the table names another source.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
@@ -35,7 +40,7 @@ the table names another source.
 | Routing | no overflow, no violation, no open | global route 0 overflow; detailed route 0 violations in 9 passes, the slew stage's route 0 in 4 passes; 690,915 um | release 1.0, signoff routing |
 | DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond the stock rules, 64 of 320 windows); lvs pass | release 1.0, signoff |
 | Static IR drop | at most 3% per rail | VDD 1.79% (12.5 mV), VSS 1.73% (12.1 mV) | release 1.0, signoff ir |
-| Power, func workload | recorded | 51.5 mW (SRAM Liberty 37.5 mW, leakage 1.1 mW) | release 1.0, signoff power |
+| Power, func workload | recorded | 51.5 mW (SRAMs 37.5 mW, of it 19.5 mW Liberty and 18.0 mW the limits' per-macro figure; leakage 1.1 mW) | release 1.0, signoff power |
 | Uncertainty, derates, port budgets | as specified | as specified in both modes | release 1.0, signoff sdc |
 | Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | release 1.0, signoff goals |
 | Last read to sorted batch | at most 18 cycles | 9 cycles | RTL localparams, unit benches |

@@ -101,11 +101,12 @@ $(ECO_SWAPS): $(ROUTE_DB) $(ECO_SPEF) flow/route_eco.tcl flow/slew.tcl flow/sess
 $(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
 	$(call run_stage,5_4_swap,INPUT_DB=$< SWAP_LIST=$(ECO_SWAPS) OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/apply_swaps.py)
 
-# 14. Slew ECO: buffers from repair_design on the nets that the swaps leave over
-# their slew limit, and a detailed route of the changed nets among the kept
-# wires. With no such net the database passes unchanged. A round's result is
-# extracted and checked by the next round, since the new routes can come out
-# long; the third round only checks.
+# 14. Slew and hold ECO: buffers from repair_design on the nets that the swaps
+# leave over their slew limit, delay cells on the hold endpoints that they leave
+# short, and a detailed route of the changed nets among the kept wires. With no
+# such net the database passes unchanged. A round's result is extracted and
+# checked by the next round, since the new routes can come out long; the third
+# round only checks.
 export SLEW_TARGET := 313.6
 export ECO_BUFFER_SLEW_MARGIN := 20
 export ECO_BUFFER_MAX_WIRE_LENGTH := 50

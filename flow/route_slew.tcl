@@ -1,12 +1,15 @@
-# Slew ECO on the routed design: the nets that the threshold-voltage swaps of
-# flow/route_eco.tcl leave over their slew limit get buffers from repair_design,
-# judged on the routed design's extracted parasitics. Only those nets may be
-# buffered: every other net is dont_touch while repair runs. Only new and
-# resized cells move, the wires of the changed nets go, and the detailed router
-# routes them among the kept wires of every other net.
+# Slew and hold ECO on the routed design: the nets that the threshold-voltage
+# swaps of flow/route_eco.tcl leave over their slew limit get buffers from
+# repair_design, and the endpoints they leave short of hold get delay cells from
+# repair_timing, both judged on the routed design's extracted parasitics. Only
+# those nets may change: every other net is dont_touch while repair runs. Only
+# new and resized cells move, the wires of the changed nets go, and the detailed
+# router routes them among the kept wires of every other net.
 #
 # The nets left over the limit are long routes whose far pins are slow from
-# wire resistance, not from their drivers (runs/slew_eco.rst).
+# wire resistance, not from their drivers (runs/slew_eco.rst). The hold
+# endpoints left short are those whose path has no cell left to slow down,
+# after routing moved their clocks apart (runs/hold_repair.rst).
 
 read_db $::env(INPUT_DB)
 source flow/session.tcl
@@ -31,25 +34,37 @@ puts $report [format "Slew pins over their limit after the threshold-voltage swa
 foreach entry $violators {
   puts $report [format "  %s %.1f ps (limit %.1f ps)" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
 }
+# Hold endpoints that the swaps left below 0 ps take delay cells up to the
+# swaps' margin. Those between 0 ps and that margin stay as the swaps left them,
+# since a delay cell at an SRAM pin can stand over the macro before legalization,
+# where the repair's own route stops (GRT-0183, runs/hold_repair.rst).
+set hold_pins [hold_violators 0]
+puts $report [format "Hold endpoints below 0 ps at SS or FF: %d" [llength $hold_pins]]
+foreach entry $hold_pins {
+  puts $report [format "  %s %.1f ps" {*}$entry]
+}
 puts $report ""
 flush $report
-if {![llength $violators]} {
-  puts $report "No net to buffer; the database is written unchanged"
+if {![llength $violators] && ![llength $hold_pins]} {
+  puts $report "No net to change; the database is written unchanged"
   close $report
   write_db $::env(OUTPUT_DB)
   exit
 }
 
-# A buffered net's new route can come out over the limit, so each round's
-# routed result is extracted and checked by the next; the last round only checks
+# A changed net's new route can come out over the limit or short of hold, so
+# each round's routed result is extracted and checked by the next; the last
+# round only checks
 if {$::env(SLEW_ROUND) >= $::env(ECO_SLEW_ROUNDS)} {
   close $report
-  error "[llength $violators] slew pins still over their limit after [expr {$::env(SLEW_ROUND) - 1}] buffer rounds"
+  error "[llength $violators] slew pins and [llength $hold_pins] hold endpoints still short after\
+    [expr {$::env(SLEW_ROUND) - 1}] rounds"
 }
 
-# Nets to buffer: those of the pins over their limit
+# Nets to change: those of the pins over their slew limit and of the short
+# hold endpoints
 set targets [dict create]
-foreach entry $violators {
+foreach entry [concat $violators $hold_pins] {
   set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
   dict set targets [get_full_name $net] $net
 }
@@ -72,7 +87,7 @@ unset_dont_touch [dict values $targets]
 # nets, with the extracted parasitics read again for the rest.
 set repair_options [list -slew_margin $::env(ECO_BUFFER_SLEW_MARGIN) -cap_margin $::env(ECO_BUFFER_SLEW_MARGIN) \
   -max_wire_length $::env(ECO_BUFFER_MAX_WIRE_LENGTH)]
-if {[catch {repair_design {*}$repair_options} message]} {
+if {[llength $violators] && [catch {repair_design {*}$repair_options} message]} {
   puts $report "repair_design on the extracted parasitics stopped: $message"
   puts $report "repair_design ran again on Steiner estimates"
   est::set_parasitics_src placement
@@ -80,6 +95,15 @@ if {[catch {repair_design {*}$repair_options} message]} {
   read_spef -corner slow $::env(ECO_SPEF)
   read_spef -corner fast $::env(ECO_SPEF)
   est::set_parasitics_src detailed_routing
+}
+
+# Delay cells on the short hold endpoints' nets, where setup keeps the ECO's
+# guard
+if {[llength $hold_pins]} {
+  set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_GUARD)
+  set_dont_use $hold_cells
 }
 unset_dont_touch [get_nets -hierarchical *]
 foreach net [$block getNets] {

@@ -38,3 +38,33 @@ proc load_slew {driver} {
 proc design_slew_limit {} {
   return $::env(SLEW_TARGET)
 }
+
+# Hold endpoints below a margin at either corner, as {pin slack}
+proc hold_violators {margin} {
+  set endpoints [dict create]
+  foreach corner {slow fast} {
+    set path [file join $::env(REPORTS_DIR) hold_check.txt]
+    report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin -format end > $path
+    set channel [open $path]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    file delete $path
+    foreach line $lines {
+      if {[regexp {^\s*$|^No paths found\.$|^min_delay/hold group |^Endpoint\s|^\s+Delay\s|^-+$|^\s+Required\s+Actual$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)} $line -> pin slack]} {
+        error "unparsed line of the hold check: $line"
+      }
+      if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+        dict set endpoints $pin $slack
+      }
+    }
+  }
+  set pins {}
+  dict for {pin slack} $endpoints {
+    lappend pins [list $pin $slack]
+  }
+  return $pins
+}

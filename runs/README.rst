@@ -142,6 +142,47 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 85,313 cells, 59.66%, SLVT 1.40%; 11,264 hold buffers, 2,655 clock-tree cells
 
+   * - `synthesis_1_1`_
+     - ``d82d811`` and trial synthesis scripts (registers stored inverted; flat mapping)
+     - detailed placement; sign-off's rtl and equiv checks on the placed databases
+     - -52.1 / +145.7 inverted, -45.2 flat (-12.1 / +162.5 release flow)
+     - -5,270.2 inverted, -936.1 flat
+     - not judged
+     - not routed
+     - not routed
+     - 67,512 placed (inverted, rtl FAIL), 62,872 placed (flat, rtl PASS)
+   * - `clock_tree_1_1`_
+     - release 1.0 placed database, tree scripts of this record (trials 0 to 17)
+     - timing repair after the clock tree
+     - -61.1 before repair, +62.6 after (placement parasitics)
+     - -1,939 before repair
+     - +34.9 SS, +12.4 FF after repair
+     - not routed
+     - not routed
+     - 1,753 tree cells (2,571), 9,984 hold buffers with release 1.0's repair
+   * - `hold_repair`_
+     - release 1.0 and 1.1 trees, hold repair trials A to D
+     - timing repair; global route for B, C and the integration
+     - +71.8 after repair in D (placement parasitics)
+     - 0 after repair
+     - +10.0 FF after repair; GRT-0183 in B's global route
+     - 0 at global route
+     - not routed
+     - 1,970 hold cells in D (11,264), 74,394 cells after repair
+   * - `trial_1_1`_
+     - scripts of ``d40e987``, built in stages in trial folders
+     - GDS, views and the whole sign-off run; SIGNOFF FAIL on the record only
+     - +35.2 / +156.5
+     - 0
+     - +8.1 SS, +5.0 TT, +0.6 FF
+     - 0; detailed route 0 violations
+     - 0 beyond stock rules; LVS pass
+     - 75,464 cells, 9,493.1 um2, 57.25%, SLVT 0.87%; 1,979 hold cells, 1,837 tree cells
+
+.. _trial_1_1: trial_1_1.rst
+.. _hold_repair: hold_repair.rst
+.. _clock_tree_1_1: clock_tree_1_1.rst
+.. _synthesis_1_1: synthesis_1_1.rst
 .. _baseline_1_0: baseline_1_0.rst
 .. _release_1_0: release_1_0.rst
 .. _slew_eco: slew_eco.rst

@@ -47,20 +47,16 @@ cells dont_use for every other repair.
 Trials
 ------
 
-=====================  ===========  ==========  =========  ==========  ==========  =========
-Trial                  Tree         Hold cells  Margin     Cells       Setup SS    Hold FF
-=====================  ===========  ==========  =========  ==========  ==========  =========
-release 1.0            1.0          11,264      20 ps      84,505      +54.6 ps    +12.3 ps
-                                    BUFx2
-A                      1.0          7,180 HB4   20 ps      80,422      +16.5 ps    +12.2 ps
-B                      1.0          2,462 HB4   10 ps      75,711      +32.5 ps    +4.1 ps
-C                      1.1          3,717       10 ps,     76,141      +73.9 ps    +10.0 ps
-                                    BUFx2       two passes
-integration            1.1          1,970 HB4   10 ps,     74,394      +35.1 ps    +10.0 ps
-                                                two passes
-D (the flow)           1.1          1,969 HB4,  10 ps,     74,394      +71.8 ps    +10.0 ps
-                                    1 BUFx2     two passes
-=====================  ===========  ==========  =========  ==========  ==========  =========
+============  ====  ==================  ===============  ======  ========  ========
+Trial         Tree  Hold cells          Margin           Cells   Setup SS  Hold FF
+============  ====  ==================  ===============  ======  ========  ========
+release 1.0   1.0   11,264 BUFx2        20 ps            84,505  +54.6 ps  +12.3 ps
+A             1.0   7,180 HB4           20 ps            80,422  +16.5 ps  +12.2 ps
+B             1.0   2,462 HB4           10 ps            75,711  +32.5 ps  +4.1 ps
+C             1.1   3,717 BUFx2         10 ps, 2 passes  76,141  +73.9 ps  +10.0 ps
+integration   1.1   1,970 HB4           10 ps, 2 passes  74,394  +35.1 ps  +10.0 ps
+D (the flow)  1.1   1,969 HB4, 1 BUFx2  10 ps, 2 passes  74,394  +71.8 ps  +10.0 ps
+============  ====  ==================  ===============  ======  ========  ========
 
 Cells are the standard cells after the repair stage, setup and hold the worst
 slack of core_clk after it (placement parasitics, scan_en free).
@@ -141,3 +137,22 @@ the same fault, so the flow keeps hold repair after the tree, with its second
 pass, and leaves what routing takes to the routed ECO's threshold-voltage swaps.
 On trial B's global route the worst hold at FF went from +4.1 to +2.3 ps before
 the design-rule round.
+
+Routed
+------
+
+The trial build of the flow (``trial_1_1.rst``) routed trial D's repaired
+database. Before the routed ECO, hold at FF was -6.9 ps on 16 endpoints, and the
+threshold-voltage swaps left 9 of them below 0 ps, all in ``u_sweep_ctrl``::
+
+    Hold endpoint with no cell to slow down: u_sweep_ctrl.lane_bias[3]$_DFF_P_/D (-5.4 ps)
+    Hold endpoint with no cell to slow down: u_sweep_ctrl.lane_weights[59]$_DFF_P_/D (-3.7 ps)
+
+Each is a configuration register (``u_cfg_regs.bias[3]``) through one RVT
+inverter to a lane register, with the capture clock 41 ps later than the launch
+clock at FF after routing, where the repair had seen them at 10 ps or more. The
+slew stage now also takes such endpoints: delay cells on their nets, with every
+other net dont_touch, up to the swaps' 3 ps margin, routed among the kept wires.
+Its first round put 9 delay cells on the 9 nets, the detailed router finished
+with 0 violations, and the second round's extraction found no endpoint below
+0 ps. The final database of the trial has +0.6 ps at FF and +7.3 ps at SS.

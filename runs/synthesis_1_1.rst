@@ -61,7 +61,7 @@ ports, kept wires and other registers are inverted. That build was made from an
 uncommitted working tree. "All registers" was run to synthesis only.
 
 ============================  ===========  ===========  ===========  ===========
-Figure                        ``d82d811``  D-side only  Trial      All regs
+Figure                        ``d82d811``  D-side only  Trial        All regs
 ============================  ===========  ===========  ===========  ===========
 Registers stored inverted     0            2,898        5,364        8,198
 Synthesized cells             68,639       67,651       65,195       67,659

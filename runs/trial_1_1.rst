@@ -1,0 +1,106 @@
+Release 1.1 trial build
+=======================
+
+This build takes the release 1.1 flow (``d40e987``) from synthesis to the
+hand-off views and the whole sign-off run, before the release run itself. It
+was built in stages in trial folders while other runs shared the machine:
+synthesis to the tree in one folder, the repair stage of trial D
+(``hold_repair.rst``) in another, and global route to the views there after
+the scripts were brought level with ``d40e987`` (the repair script differed in
+comments and one report line). It is not a clean run, so its stage times are
+indicative, and the release run must repeat it. Its views are the ones
+committed in ``views/``.
+
+Sign-off (``signoff run signoff/uls_rank.toml -j 8``, 1,051 s) ended::
+
+    FAIL  record       15 of 18 items passed, 0 s
+            fail cell_area_um2: 9493.1, recorded as 10194 (within 204)
+            fail power_mw: 50.161, recorded as 51.475 (within 1.03)
+            fail wire_length_um: 6.7699e+05, recorded as 6.9092e+05 (within 1.38e+04)
+    SIGNOFF FAIL uls_rank (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed. The record check compares with ``runs/signoff.csv``,
+which holds release 1.0's figures until a run with ``--record`` writes it anew.
+The lock check found no lock from the trial folder. ``make routed-checks`` ran
+after it (below).
+
+Against release 1.0
+-------------------
+
+Release 1.0's figures are from its rebuild (``baseline_1_0.rst``), which equals
+the release 1.0 run. Cells and areas come from ``scripts/design_report.py``,
+slack and power from sign-off, insertion from the flow's final report at SS.
+
+=================================  ===================  ===================
+Figure                             Release 1.0          Trial build
+=================================  ===================  ===================
+Standard cells                     85,313               75,464
+Cell area                          10,194.5 um2         9,493.1 um2
+Hold cells                         11,264 (821.2 um2)   1,979 (202.0 um2)
+Clock-tree cells                   2,655 (371.0 um2)    1,837 (255.8 um2)
+Delay buffers in the trees         1,106 (+34 builder)  870
+Dummy loads                        411                  0
+Repair buffers on long wires       816 (167.7 um2)      1,068 (200.3 um2)
+Inverters                          11,777               11,777
+core_clk insertion, SS             411.0 to 559.1 ps    311.7 to 458.6 ps
+Setup slack SS / TT / FF           +20.2 / +199.7 /     +35.2 / +220.1 /
+                                   +282.8 ps            +257.5 ps
+Hold slack SS / TT / FF            +12.8 / +11.0 /      +8.1 / +5.0 /
+                                   +4.1 ps              +0.6 ps
+Power, workload                    51.47 mW             50.16 mW
+  clock network                    3.27 mW              2.96 mW
+  sequential                       3.68 mW              3.70 mW
+  combinational                    7.04 mW              6.01 mW
+  SRAM (macro group)               37.48 mW             37.48 mW
+  leakage, within the groups       1.14 mW              1.13 mW
+Everything but the SRAMs           13.99 mW             12.68 mW (-9.4%)
+Wire length                        690,915 um           676,991 um
+Utilization                        59.66%               57.25%
+SLVT share                         1.40%                0.87%
+Flow stages                        5,937 s              4,609 s
+=================================  ===================  ===================
+
+Power by cell kind, from sign-off's ``power/instances.tsv`` (mW):
+
+==========================  ===========  ===========
+Cells                       Release 1.0  Trial build
+==========================  ===========  ===========
+hold cells                  1.25         0.17
+tree buffers (clkbuf)       1.98         1.97
+delay buffers (clkdelay)    0.59         0.69
+builder's delay chains      0.18         0
+dummy loads                 0.09         0
+clock gates                 0.04         0.08
+long-wire repair buffers    1.44         1.34
+placement repair buffers    2.55         2.55
+flops                       3.68         3.70
+==========================  ===========  ===========
+
+The workload power of everything but the SRAMs fell by 1.31 mW (9.4%), short of
+the 10% that release 1.1 aims at by 0.09 mW. The hold cells gave 1.08 mW of it
+and the tree 0.24 mW. The 870 delay buffers draw more than the 1,106 did, since
+the gates' ICGx4 drive them harder, and the ICGx4 gates twice the ICGx1's. The
+3,108 buffers of the placement stage's repair (``place*``) draw 2.55 mW, as many
+as the whole tree, in both builds. 95.7% of the cells are LVT.
+
+Stage times (s), this build against the release 1.0 rebuild:
+
+===================  ===========  ===========
+Stage                Release 1.0  Trial build
+===================  ===========  ===========
+synthesis            44           56
+floorplan and grid   43           50
+placement stages     172          197
+clock trees          125          149
+repair               1,925        589
+global route         828          983
+detailed route       1,850        1,410
+extraction and ECO   168          227
+slew and hold ECO    600          726 (three rounds, two extractions)
+final and shift      170          208
+GDS                  11           13
+===================  ===========  ===========
+
+The slew and hold stage's first round put 9 delay cells on the hold endpoints
+that the swaps left short (``hold_repair.rst``) and routed them in 564 s; the
+second and third rounds found nothing to change.

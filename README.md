@@ -77,6 +77,62 @@ figures this README gives. Later commits add only the records of its run.
 - `make routed-checks` on the same views: all passed. `make clone-record` in the
   same clone left `runs/clone_record.rst` unchanged.
 - Record: `runs/release_1_0.rst`, with stage times and report excerpts.
+- Rebuild: `git checkout c339685`, then `make signoff` in a clean clone with an
+  empty build folder. A rebuild on this machine ended SIGNOFF PASS with the same
+  sign-off figures in 2 h 9 min (`runs/baseline_1_0.rst`).
+
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the RTL, the outline (die 198.774 x 153.900 um), the pins, the
+SDCs' clocks, uncertainty, derates and port budgets, and the locked limits, and
+changes the implementation where release 1.0's area and power went
+(`runs/baseline_1_0.rst`):
+
+- Clock trees (`runs/clock_tree_1_1.rst`): BUFx16f root buffers at the clock
+  ports, no dummy loads, the builder's delay chains out, clock gates as ICGx4
+  driving their trees directly, and upper-net wire repair only above 80 um.
+  core_clk insertion at placement falls from 445 to 504 ps to 336 to 406 ps.
+- Hold repair (`runs/hold_repair.rst`): the kit's HB4xp67 delay cells where
+  setup keeps its 75 ps repair margin, a 10 ps hold margin instead of 20 ps, hold
+  cells moved to the middle of their loads, and a second pass after legalization.
+  The slew stage also puts delay cells on hold endpoints that the routed ECO's
+  swaps leave below 0 ps.
+- Slew: the repair stages take 313.6 ps (98% of Liberty's 320 ps) as the limit,
+  the slew stage runs up to three rounds that check each other's routed result,
+  and `make slew-check` judges 98% at SS, TT and FF.
+- The routed ECO's setup margin is 35 ps.
+- Synthesis is unchanged: registers stored inverted would remove 3,000 QN
+  inverters, but sign-off's rtl check cannot prove them
+  (`runs/synthesis_1_1.rst`).
+
+The release run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) has
+not been made. The trial build of the flow (`runs/trial_1_1.rst`, scripts of
+`d40e987`, built in stages while other runs shared the machine) passed every
+sign-off check but the record, which still holds release 1.0's figures, and gave
+these figures against the targets of release 1.1:
+
+| Target | Release 1.0 | Trial build | Met |
+|---|---|---|---|
+| SIGNOFF PASS, `--release` PASS, routed checks | PASS, PASS, pass | 28 passed, record failed (release 1.0's record); `--release` not run; routed checks below | open |
+| Hold cells at most 5,632 | 11,264 | 1,979 | yes |
+| Placed cells at most 76,781 | 85,313 | 75,464 | yes |
+| Cell area below 10,194.5 um2 | 10,194.5 um2 | 9,493.1 um2 | yes |
+| Power of all but the SRAMs at least 10% lower | 13.99 mW | 12.68 mW (-9.4%) | no, 0.09 mW short |
+| core_clk setup at SS at least +20.2 ps | +20.2 ps | +35.2 ps | yes |
+| Hold at every corner at least 0 | +12.8 / +11.0 / +4.1 ps | +8.1 / +5.0 / +0.6 ps (SS / TT / FF) | yes |
+| Worst slew within 98% of its limit | 319.5 ps at SS (99.9%) | see `make slew-check` below | below |
+
+Power by OpenSTA's groups on the workload (mW), release 1.0 against the trial
+build: clock network 3.27 and 2.96, sequential 3.68 and 3.70, combinational
+7.04 and 6.01, SRAM macros 37.48 and 37.48, leakage (within those groups) 1.14
+and 1.13. core_clk reaches its registers 311.7 to 458.6 ps after the port at SS
+in the trial build, against 411.0 to 559.1 ps. The flow's stages took 4,609 s
+against 5,937 s for the release 1.0 rebuild; `runs/trial_1_1.rst` gives them
+stage by stage with the cells by kind.
+
+`signoff/pending` lists the record check, since `runs/signoff.csv` holds release
+1.0's figures until the release run writes it with `--record`. The release run
+drops that row.
 
 ## Stage report
 
@@ -107,17 +163,35 @@ Sign-off:
 
 - The SRAMs have typical views only, so every SRAM timing path, the power and
   the IR drop are estimates (sign-off's notes say so on every run).
-- The worst slew at SS is 319.5 ps against 320 ps, on a net that was not over the
-  limit before the ECO, so the ECO's 2% margin did not apply to it. Setup at SS
-  has 20.2 ps and hold at FF 4.1 ps: a change to the routed design can break them.
+- Release 1.0's worst slew at SS is 319.5 ps against 320 ps, on a net that was not
+  over the limit before its ECO, and its hold at FF is 4.1 ps. Release 1.1's flow
+  limits slew at 313.6 ps in every repair and checks 98% at every corner; the trial
+  build's hold at FF is +0.6 ps.
+
+Release 1.1:
+
+- The release run has not been made, so nothing of release 1.1 is signed off.
+  Its views in `views/` come from the trial build, which the release run must
+  repeat byte for byte.
+- Power of everything but the SRAMs is 9.4% below release 1.0 in the trial build,
+  0.09 mW short of the 10% target. 95.7% of the cells are LVT, and the 3,108
+  buffers of the placement stage's repair draw 2.55 mW, as much as the clock
+  trees; neither has been worked on.
+- The global router of this OpenROAD version can stop with `GRT-0183` (a heap
+  underflow in its 3D maze stage) when a repair puts a buffer over an SRAM before
+  legalization. Trial B met it; release 1.0 and the trial build did not. The
+  two ways round it that were tried left hundreds of slew violations
+  (`runs/hold_repair.rst`), so the stage is as in release 1.0 and a change
+  upstream can meet the fault again.
+- Clock nets are not routed before the signal nets: the router routes every
+  leaf clock net as a signal net and has no mode for it. Routing moved clocks
+  apart by up to 41 ps at FF on paths that the repair had seen with 10 ps of
+  hold slack, and the slew stage's delay cells mend those.
+- The QN inverters (11,777) stay; flat mapping, which sign-off proves, is the lead
+  left open (`runs/synthesis_1_1.rst`).
 
 Flow and hand-off:
 
-- The released views equal the release 1.0 run's byte for byte. They were first
-  committed from the slew_eco build, which the release 1.0 run repeated exactly.
-- Hold repair on global-route parasitics made no progress with the router's
-  incremental mode on, so hold rests on a 20 ps margin after the tree (11,264 hold
-  buffers) and on the ECO's swaps. Repair is the longest stage (70 min).
 - The slew stage's guards (a net left dont_touch after repair, a new route after
   `DRT-1231`) have not been seen to act: no run has needed them.
 

@@ -101,6 +101,22 @@ final and shift      170          208
 GDS                  11           13
 ===================  ===========  ===========
 
+``make routed-checks`` on the trial build passed every part: the design report
+(SLVT 0.87%), the stage report (every stage at least 55% of the period), the
+fanout report (24 loads at most), 3 of 3 four-state reset runs on
+``6_final.v``, 12 of 12 chains shifted on the final database, port-register
+skew at SS, TT and FF (core_clk 23.5 ps at SS against 58.8 ps), and the slew
+check::
+
+    PASS  worst slew at SS 311.2 ps, 97.2% of its 320.0 ps limit (g_lane[2].u_metric_lane.sweep_bias[7]$_DFF_P_/D); 0 of 244325 pins over 98%
+    PASS  worst slew at TT 288.6 ps, 90.2% of its 320.0 ps limit (_072929_/B2); 0 of 244325 pins over 98%
+    PASS  worst slew at FF 282.1 ps, 88.2% of its 320.0 ps limit (_072929_/B2); 0 of 244325 pins over 98%
+
+The same slew check on release 1.0's final database fails at SS (319.5 ps,
+99.9%, 8 pins over 98%). The make targets ran with the final database, its SPEF
+and netlist marked as up to date, because the trial folder's earlier stages are
+older than some scripts.
+
 The slew and hold stage's first round put 9 delay cells on the hold endpoints
 that the swaps left short (``hold_repair.rst``) and routed them in 564 s; the
 second and third rounds found nothing to change.

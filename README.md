@@ -113,14 +113,15 @@ these figures against the targets of release 1.1:
 
 | Target | Release 1.0 | Trial build | Met |
 |---|---|---|---|
-| SIGNOFF PASS, `--release` PASS, routed checks | PASS, PASS, pass | 28 passed, record failed (release 1.0's record); `--release` not run; routed checks below | open |
+| SIGNOFF PASS, `--release` PASS, routed checks | PASS, PASS, pass | 28 passed, record failed (release 1.0's record); `--release` not run; `make routed-checks` passed | open |
 | Hold cells at most 5,632 | 11,264 | 1,979 | yes |
 | Placed cells at most 76,781 | 85,313 | 75,464 | yes |
 | Cell area below 10,194.5 um2 | 10,194.5 um2 | 9,493.1 um2 | yes |
 | Power of all but the SRAMs at least 10% lower | 13.99 mW | 12.68 mW (-9.4%) | no, 0.09 mW short |
 | core_clk setup at SS at least +20.2 ps | +20.2 ps | +35.2 ps | yes |
+| Registers of the lanes, sorter and merge at most 24 loads | 24 | 24 | yes |
 | Hold at every corner at least 0 | +12.8 / +11.0 / +4.1 ps | +8.1 / +5.0 / +0.6 ps (SS / TT / FF) | yes |
-| Worst slew within 98% of its limit | 319.5 ps at SS (99.9%) | see `make slew-check` below | below |
+| Worst slew within 98% of its limit | 319.5 ps at SS (99.9%) | 311.2 ps SS (97.2%), 288.6 ps TT (90.2%), 282.1 ps FF (88.2%) | yes |
 
 Power by OpenSTA's groups on the workload (mW), release 1.0 against the trial
 build: clock network 3.27 and 2.96, sequential 3.68 and 3.70, combinational

@@ -120,3 +120,47 @@ older than some scripts.
 The slew and hold stage's first round put 9 delay cells on the hold endpoints
 that the swaps left short (``hold_repair.rst``) and routed them in 564 s; the
 second and third rounds found nothing to change.
+
+Next: delay cells in the clock trees
+------------------------------------
+
+The power target misses by 0.09 mW, and the balancing's BUFx2 delay buffers
+are the clock power that the tree changes left. At SS the kit's HB4xp67 gives
+2.0 to 2.3 times a BUFx2's delay for about 40% of its internal energy (Liberty
+``rise_power`` 0.07 against 0.18 at the smallest load). Trial E, from the same
+placed database, built each balancing chain of a count of 20 ps steps from
+HB4xp67_ASAP7_75t_L cells worth 2.3 steps each and BUFx2 for the rest, so that a
+chain falls short rather than past its target and the next round adds the
+rest. A chain that drives flops ends on a BUFx2: with a delay cell driving a
+leaf's flops the largest clock-pin slew was 100.6 ps. Its tree stage and repair
+gave::
+
+    core_clk    7174 sinks  min  336.1  p5  341.4  mean  351.3  p95  364.3  max  406.4 ps
+    core_clk target 354.0 ps, 387 delay buffers, 653 leaves
+    Largest clock-pin slew: 50.5 ps
+    Tree cell area, clock gates aside: 201.9 um2
+
+==============================  ===============  ===============
+Figure                          Trial build      Trial E
+==============================  ===============  ===============
+Delay cells in the trees        870 BUFx2        314 BUFx2,
+                                                 121 HB4xp67
+core_clk p5 to p95 at the tree  340.3 to 357.2   341.4 to 364.3
+Tree cell area                  230.0 um2        201.9 um2
+Cells after repair              74,394           74,064
+Hold cells after repair         1,970            2,057
+Setup SS / hold FF after        +71.8 / +10.0    +74.2 / +10.0
+repair (placement)              ps               ps
+Cells after global route        75,455           75,131
+Setup SS / hold FF after        -24.6 / -8.6     -29.2 / -3.0
+global route                    ps               ps
+Global-route violations left    0                0
+==============================  ===============  ===============
+
+From the trial build's per-cell powers (0.79 uW for each BUFx2 delay buffer)
+and the Liberty ratio, the delay cells would draw about 0.29 mW instead of
+0.69 mW. That is an estimate, not a measurement: trial E went no further than
+global route, where it met no router fault and left fewer hold endpoints short
+at FF (6 against 24), and its change is not in the flow. The
+spread of the core_clk leaves grew by 6 ps at p95, and the release run of 1.1
+should take this change only after a trial to sign-off shows its power and hold.

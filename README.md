@@ -175,9 +175,11 @@ Release 1.1:
   Its views in `views/` come from the trial build, which the release run must
   repeat byte for byte.
 - Power of everything but the SRAMs is 9.4% below release 1.0 in the trial build,
-  0.09 mW short of the 10% target. 95.7% of the cells are LVT, and the 3,108
-  buffers of the placement stage's repair draw 2.55 mW, as much as the clock
-  trees; neither has been worked on.
+  0.09 mW short of the 10% target. The balancing's 870 BUFx2 delay buffers draw
+  0.69 mW; chains of the kit's HB4xp67 delay cells would draw about 0.29 mW by an
+  estimate from trial E (`runs/trial_1_1.rst`), whose change is not in the flow
+  and which has not been routed. The 3,108 buffers of the placement stage's
+  repair draw 2.55 mW, as much as the clock trees, and have not been worked on.
 - The global router of this OpenROAD version can stop with `GRT-0183` (a heap
   underflow in its 3D maze stage) when a repair puts a buffer over an SRAM before
   legalization. Trial B met it; release 1.0 and the trial build did not. The

@@ -21,6 +21,8 @@ export MIN_CLOCK_LAYER := M4
 export MACRO_CLOCK_PIN := clk
 export MACRO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+export CTS_LONG_DELAY_BUFFER := HB4xp67_ASAP7_75t_L
+export CTS_LONG_DELAY_STEPS := 2.3
 export CTS_DELAY_STEP := 20
 # Leaves within 15 ps of the target take no delay buffer. At 8 ps they took
 # 250 more and the spread between p5 and p95 did not shrink

@@ -309,17 +309,33 @@ proc upstream_nets {iterm} {
 }
 
 set delay_count 0
+# A delay of count steps (CTS_DELAY_STEP each) is a chain of the kit's delay
+# cells, each worth CTS_LONG_DELAY_STEPS steps, and BUFx2 for the rest. At SS a
+# delay cell gives 2.0 to 2.3 times a BUFx2's delay for 40% of its internal
+# energy, and the balancing's 870 BUFx2 drew 0.69 mW of the workload's clock
+# power in the trial build. The chain falls short rather than past the target,
+# and the next round adds what it lacks. A chain that drives flops ends on a
+# BUFx2, since a delay cell driving a leaf's flops gave 100 ps of clock slew.
+proc delay_cells {count drives_flops} {
+  set long [expr {int($count / $::env(CTS_LONG_DELAY_STEPS))}]
+  if {$drives_flops && $long > 0 && $count - $long * $::env(CTS_LONG_DELAY_STEPS) < 1} {
+    incr long -1
+  }
+  set short [expr {int($count - $long * $::env(CTS_LONG_DELAY_STEPS))}]
+  return [concat [lrepeat $long $::env(CTS_LONG_DELAY_BUFFER)] [lrepeat $short $::env(CTS_DELAY_BUFFER)]]
+}
+
 proc delay_tap {iterm count} {
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [sta_pin $iterm] \
+  foreach cell [delay_cells $count 0] {
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] \
       -buffer_name clkdelay_$::delay_count -net_name clkdelay_net_$::delay_count
     incr ::delay_count
   }
 }
 
 proc delay_sinks {pins count} {
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pins \
+  foreach cell [delay_cells $count 1] {
+    insert_buffer -buffer_cell $cell -load_pins $pins \
       -buffer_name clkdelay_$::delay_count -net_name clkdelay_net_$::delay_count
     incr ::delay_count
   }
@@ -517,7 +533,7 @@ proc tree_cells {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
       lappend cells $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

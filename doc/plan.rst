@@ -307,8 +307,11 @@ the free registers 40 to 80 ps past the large gated trees, are taken out. A cloc
 gate drives its tree directly as an ICGx4, without the builder's buffer behind it.
 Long-wire repair splits leaf nets at 40 um and upper nets only above 80 um, so that
 no branch takes a string of weak repair buffers that its neighbours lack. The
-gated branches are then balanced with BUFx2 delay buffers to a high quantile of the
-leaf latencies, and a leaf within 15 ps of that target takes none. Where a repair
+gated branches are then balanced to a high quantile of the leaf latencies by chains
+of the kit's HB4xp67 delay cells, each worth about 2.3 BUFx2 steps at SS for 40% of
+a BUFx2's internal energy, with BUFx2 for the remainder; a chain that drives flops
+ends on a BUFx2, since a delay cell driving a leaf's flops gives 100 ps of clock
+slew, and a leaf within 15 ps of the target takes none. Where a repair
 buffer hangs a leaf net below another leaf net, the upper leaf's tap takes only the
 smallest deficit among its own sinks and the leaves below it, and its own sinks
 take the rest behind a buffer of their own, so that no leaf is pushed past the

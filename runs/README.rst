@@ -178,6 +178,15 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; detailed route 0 violations
      - 0 beyond stock rules; LVS pass
      - 75,464 cells, 9,493.1 um2, 57.25%, SLVT 0.87%; 1,979 hold cells, 1,837 tree cells
+   * - `trial_1_1`_, trial E
+     - scripts of ``7abde9e`` (HB4xp67 delay chains in the trees)
+     - GDS, views and the whole sign-off run; SIGNOFF FAIL on the rebuilt views and the record only
+     - +35.1 / +155.9
+     - 0
+     - +9.6 SS, +6.2 TT, +1.5 FF
+     - 0; detailed route 0 violations
+     - 0 beyond stock rules; LVS pass
+     - 75,133 cells, 9,479.7 um2, 57.20%, SLVT 1.01%; 2,057 hold cells, 1,402 tree cells; 12.35 mW without the SRAMs
 
 .. _trial_1_1: trial_1_1.rst
 .. _hold_repair: hold_repair.rst

@@ -159,8 +159,54 @@ Global-route violations left    0                0
 
 From the trial build's per-cell powers (0.79 uW for each BUFx2 delay buffer)
 and the Liberty ratio, the delay cells would draw about 0.29 mW instead of
-0.69 mW. That is an estimate, not a measurement: trial E went no further than
-global route, where it met no router fault and left fewer hold endpoints short
-at FF (6 against 24), and its change is not in the flow. The
-spread of the core_clk leaves grew by 6 ps at p95, and the release run of 1.1
-should take this change only after a trial to sign-off shows its power and hold.
+0.69 mW. That was an estimate: at global route trial E met no router fault and left
+fewer hold endpoints short at FF (6 against 24). The spread of the core_clk
+leaves grew by 6 ps at p95.
+
+Trial E to sign-off
+-------------------
+
+The same trial folder then went on from its global-route database through
+detailed route, the ECO, the slew and hold rounds, the final reports, GDS and
+the hand-off views with ``make signoff`` (scripts of ``7abde9e``, the flow
+change above and nothing else, against the trial build's ``d40e987``). Sign-off
+ran on that build with the views of the trial build still in ``views/`` and the
+record row in ``signoff/pending``::
+
+    SIGNOFF FAIL uls_rank (not signed off): 27 passed; failed: rebuilt; open: record; not applicable: lock, frozen, antenna, levels, faults
+
+``rebuilt`` failed because the committed Liberty views were the trial build's
+(the LEF was equal), and ``record`` is the listed row; every other check
+passed, and ``make routed-checks`` passed every part. The views of this build
+are the ones now in ``views/``.
+
+==================================  ===============  ===============
+Figure (sign-off's unless named)    Trial build      Trial E
+==================================  ===============  ===============
+Placed cells                        75,464           75,133
+Cell area                           9,493.1 um2      9,479.7 um2
+Hold cells (design report)          1,979            2,057
+Clock-tree cells (design report)    1,837            1,402
+Delay cells in the trees            870              435
+Setup SS / TT / FF                  +35.2 / +220.1   +35.1 / +221.6
+                                    / +257.5 ps      / +259.3 ps
+Hold SS / TT / FF                   +8.1 / +5.0      +9.6 / +6.2
+                                    / +0.6 ps        / +1.5 ps
+Worst slew SS / TT / FF             97.2 / 90.2      97.2 / 87.6
+(``make slew-check``)               / 88.2%          / 87.1%
+core_clk insertion at SS (flow's    311.7 to         308.5 to
+final report)                       458.6 ps         452.9 ps
+Clock network power                 2.96 mW          2.64 mW
+Sequential power                    3.70 mW          3.70 mW
+Combinational power                 6.01 mW          6.01 mW
+All but the SRAMs                   12.68 mW         12.35 mW
+Against release 1.0 (13.99 mW)      -9.4%            -11.7%
+Total power                         50.16 mW         49.83 mW
+Wire length                         676,991 um       677,230 um
+==================================  ===============  ===============
+
+The clock network's power fell by 0.32 mW, less than the 0.40 mW estimated
+from the per-cell figures, and takes the power of all but the SRAMs past the
+target. Detailed route took 1,205 s, the ECO 137 s, the slew and hold rounds
+618, 73 and 69 s with 48 s of extraction, the final reports 122 s and the
+shift report 77 s. The release run of 1.1 takes this flow.

@@ -30,8 +30,9 @@ File                              Contents
 
 ``make signoff`` builds the same views before it runs sign-off. The abstract and
 the two timing models are released in ``views/``. They equal byte for byte the
-views of the release 1.0 run (``runs/release_1_0.rst``), and were first committed
-from the slew_eco build (``runs/slew_eco.rst``), which that run repeated. Each file's first line
+views of the release 1.1 run (``runs/release_1_1.rst``), and were first committed
+from the build of trial E (``runs/trial_1_1.rst``), which that run repeated.
+Release 1.0's views are those of its commit, ``c339685``. Each file's first line
 says that ``make handoff`` generated it. Sign-off's ``rebuilt`` check compares
 those copies with the ones just built. The GDS, the netlists and the SPEF are
 built and never committed.
@@ -120,11 +121,15 @@ Clock insertion
 ---------------
 
 The mean clock arrival at the block's registers, which is the reference of every
-port budget, was 466.9 ps at SS, 336.8 ps at TT and 262.0 ps at FF for
-``core_clk`` in the release 1.0 run (``runs/release_1_0.rst``, sign-off's
-figures). Every port register lies within 24.6 ps of that mean at SS (17.3 ps at TT, 13.8 ps at FF), against the 58.8 ps that the
-budgets allow. ``fab_clk``'s port registers lie within 13.9 ps of its mean
-(315.1 ps at SS).
+port budget, is 358.2 ps at SS, 258.7 ps at TT and 202.7 ps at FF for
+``core_clk`` in the release 1.1 run (``runs/release_1_1.rst``, sign-off's
+figures), against 466.9, 336.8 and 262.0 ps in release 1.0. Every port register
+lies within 23.9 ps of that mean at SS (17.4 ps at TT, 13.6 ps at FF), against the
+58.8 ps that the budgets allow. ``fab_clk``'s port registers lie within 11.4 ps of
+its mean (253.4 ps at SS, against 315.1 ps in release 1.0). The arrivals at the
+registers of ``core_clk`` span 308.5 to 452.9 ps at SS (the flow's final report).
+The views carry these insertion delays, so an SoC that balanced its clock to
+release 1.0's views must balance again.
 
 Power
 -----
@@ -132,11 +137,13 @@ Power
 The IR-drop limit of 3% per rail covers the block alone. At the SoC level the drop of
 the SoC grid adds to it, so the SoC budget must leave the block its share.
 
-In the release 1.0 run, the block's own static drop was 1.79% (12.5 mV) on VDD and
-1.73% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
-functional workload drew 51.5 mW, of which 37.5 mW is the SRAMs' (19.5 mW from their
-Liberty views and 18.0 mW that the limits add per macro, 3.0 mW for each queue bank
-and 1.5 mW for each user bank) and 1.1 mW leakage. The SRAM views are typical only,
+In the release 1.1 run, the block's own static drop was 1.78% (12.5 mV) on VDD and
+1.72% (12.1 mV) on VSS, of the 3% per rail, fed over its M9 pin shapes. The
+functional workload drew 49.8 mW (release 1.0: 51.5 mW), of which 37.5 mW is the
+SRAMs' (19.5 mW from their Liberty views and 18.0 mW that the limits add per macro,
+3.0 mW for each queue bank and 1.5 mW for each user bank) and 1.1 mW leakage. The
+rest, 12.3 mW, splits into 2.6 mW for the clock network, 3.7 mW for the registers
+and 6.0 mW for the combinational cells. The SRAM views are typical only,
 so both figures are estimates.
 
 Not checked

@@ -77,7 +77,8 @@ Bench runs are named as in ``design.json``.
        simulation of every chain on the routed netlist (``make scan-sim-final``,
        run by ``make signoff``), which also requires as many flops in the netlist
        as on the chains. Release 1.0 shifts 12 of 12 chains
-       (``runs/release_1_0.rst``).
+       (``runs/release_1_0.rst``), and so does release 1.1
+       (``runs/release_1_1.rst``).
    * - 9
      - 6,000 um2 of cells and 7,022 um2 of SRAM over 184 by 141 um is 50.2%, not 54%.
      - low

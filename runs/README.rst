@@ -187,7 +187,17 @@ by 10%, so every SRAM path figure is an estimate.
      - 0; detailed route 0 violations
      - 0 beyond stock rules; LVS pass
      - 75,133 cells, 9,479.7 um2, 57.20%, SLVT 1.01%; 2,057 hold cells, 1,402 tree cells; 12.35 mW without the SRAMs
+   * - `release_1_1`_
+     - ``6ab37a1``, whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+     - GDS, views, SIGNOFF PASS (28 passed), own checks passed
+     - +35.1 / +155.9
+     - 0
+     - +9.6 SS, +6.2 TT, +1.5 FF
+     - 0; detailed route 0 violations in 7 passes
+     - 0 beyond stock rules; LVS pass
+     - 75,133 cells, 9,479.7 um2, 57.20%, SLVT 1.01%; 2,057 hold cells, 1,402 tree cells; 49.83 mW
 
+.. _release_1_1: release_1_1.rst
 .. _trial_1_1: trial_1_1.rst
 .. _hold_repair: hold_repair.rst
 .. _clock_tree_1_1: clock_tree_1_1.rst

@@ -274,7 +274,7 @@ database. `.ci/run` installs what it needs and calls it.
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make repair`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | back-end stages into `build/flow`; `eco` swaps threshold voltages on the routed, extracted design and buffers the nets still over their slew limit |
 | `make signoff` | the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
-| `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew at SS, TT and FF on the final database and netlist |
+| `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew at SS, TT and FF, and the worst slew against 98% of its limit at SS, TT and FF (`make slew-check`), on the final database and netlist |
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
 | `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree (`4_1_cts.odb`, repair's own session) that asked for them |
 | `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins (`build/flow/reports/7_8_lef_gds.txt`) |

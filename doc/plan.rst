@@ -361,6 +361,9 @@ slew and slower for hold, so that no wire changes. A net that stays over its sle
 limit with the fastest driver is long from a detour, and the slew stage buffers it
 and routes only the changed nets among the kept wires. Its result is extracted and
 checked again, up to three rounds, because the new routes can come out long too.
+The same rounds put delay cells on any hold endpoint that the swaps leave below
+0 ps at SS or FF, with every other net kept, since routing moves leaf clock
+arrivals that the repair timed on placement parasitics.
 LVT comes first (flops and clock buffers), SLVT only where a path needs it and on
 at most 28% of cells, and RVT where slack allows, for leakage.
 

@@ -115,7 +115,7 @@ What each packet does:
 * User configuration writes ``se_index``, ``group`` and ``attached`` of the
   user, and sets ``avg`` to 0 when ``avg_reset`` is 1 (otherwise ``avg`` keeps
   its value). The queue estimates are not changed.
-* Sweep request ranks the attached users of ``group`` with the PRB budget
+* Sweep request ranks the eligible users of ``group`` with the PRB budget
   ``prb`` and returns the list with ``tag`` (see Sweeps).
 
 Buffer size tables
@@ -205,7 +205,14 @@ Sweeps
 ------
 
 A sweep ranks every user ``u`` that is eligible: attached, in the sweep's group,
-and with a non-zero queue sum ``Q`` (the sum of its eight estimates, 19 bits).
+with a non-zero queue sum ``Q`` (the sum of its eight estimates, 19 bits), and
+with a non-zero ``rate`` (below). Because ``Q`` is non-zero, the rate is 0
+exactly when ``se_index`` is 0 or ``prb`` is 0. A user with ``se_index`` 0 is
+therefore never listed, though update passes still move its average and drain
+its queues, and a sweep with ``prb`` 0 returns a list with ``count`` 0. This
+rule is new in release 1.2. Release 1.1 also ranked users with a zero rate, so
+their weight and bias alone could place them ahead of users that can carry data.
+
 Every eligible user gets a 12-bit metric ``M`` from 1 to 4095::
 
     lcg  = the lowest LCG with a non-zero estimate

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -801,8 +801,96 @@ def dense():
+@@ -801,8 +801,100 @@ def dense():
      return case
  
  
@@ -15,7 +15,8 @@
 +
 +def zero_rate():
 +    case = Case("zero_rate", "Users with se_index 0 hold data in most sweeps and are never listed, also where "
-+                             "release 1.1 would fill the list with them; sweeps with prb 0 list nobody.")
++                             "release 1.1 would fill the list with them; sweeps with prb 0 list nobody; a grant "
++                             "message without its header mark after a complete one is dropped.")
 +    rng = random.Random(112)
 +    first, group, other = 0x05, 0x2B, 0xB2
 +
@@ -24,6 +25,9 @@
 +    case.bsr(user_config(5, 0, first))
 +    case.bsr(user_config(9, 15, first))
 +    case.grant(grant_message(first, [(9, 30000)]))
++
++    # A message without its header mark right after a complete one is dropped whole
++    case.grant([(data, 0, last) for data, _, last in grant_message(first, [(9, 20000)])])
 +    case.bsr(short_bsr(5, 3, 1))
 +    case.bsr(short_bsr(9, 0, 24))
 +    case.bsr(short_bsr(9, 1, 18))
@@ -98,13 +102,109 @@
  
  
  def build_cases():
+@@ -888,17 +980,26 @@ in ``model/test_model.py`` makes the same kind of edits for the case check.
+ Surviving mutants
+ -----------------
+ 
+-``signoff run signoff/uls_rank.toml --only mutants`` leaves two survivors, and
+-its own proof gives up on both after eight time frames. Neither can change an
+-output, so we answer them with the proofs below rather than with tests.
++``signoff run signoff/uls_rank_eco1.toml --only mutants`` leaves two survivors,
++and its own proof gives up on both after eight time frames. Neither can change
++an output, so we answer them with the proofs below rather than with tests.
+ 
+ ======  ========================  ===========================================
+ Number  Place                     Change
+ ======  ========================  ===========================================
+ 1       rtl/grant_update.sv, 148  ``entry_count == 5'(j)`` stuck at 1, j = 15
+-24      rtl/metric_lane.sv, 255   ``key[0]`` of lane 1 stuck at 0
++24      rtl/metric_lane.sv, 259   ``key[0]`` of lane 1 stuck at 0
+ ======  ========================  ===========================================
+ 
++Mutant 102 (rtl/grant_update.sv, line 93, ``beat_last`` stuck at 0 in
++``!beat_last``) keeps a grant message open after its last beat. Release 1.1's
++``random`` case caught it, and no other case did. The zero-rate rule changes
++that case's lists, and with them the random draws that follow. In the new
++``random`` no list shows the mutant's effect, and it survived. ``zero_rate`` now
++sends its first grant message a second time without the header mark. The block
++must drop it, while the mutant adds it to the first message and runs a second
++pass. The run then fails at m_topk beat 1.
++
+ Mutant 1 makes every beat that takes a new entry of the grant table also write
+ entry 15. Let n be ``entry_count``. We claim that in every cycle n is the same
+ in both designs, entries 0 to n-1 are valid with the same users and sums, and
+@@ -925,13 +1026,13 @@ takes the lane keys only when ``key_valid[0]`` is high, which happens in the
+ same cycles as ``key_valid[1]``, because the four lanes share the read timing
+ and copies of one reset. Nothing else reads the key, so no output changes after
+ reset. For the same reason synthesis replaces the two low user bits of each lane
+-by constants (``[[retimed]]`` in ``signoff/uls_rank.toml``).
++by constants (``[[retimed]]`` in ``signoff/uls_rank_eco1.toml``).
+ 
+ Coverage holes
+ --------------
+ 
+-``signoff run signoff/uls_rank.toml --only coverage`` reaches 850 of 852 lines
+-and 479 of 480 branches. The two lines and the branch are one case item:
++``signoff run signoff/uls_rank_eco1.toml --only coverage`` reaches 850 of 852
++lines and 479 of 480 branches. The two lines and the branch are one case item:
+ 
+ ===============  ====  =========================================================
+ File             Line  Why it is not reached
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -28,6 +28,7 @@ Cases
  * ``reset_topk``: A 4-cycle reset while a list is being sent; that list is lost.
  * ``random``: A seeded random mix of every packet type on both streams, malformed ones included.
  * ``dense``: Every buffer size index read back through a drained queue, with duplicate grant entries; 320 users in one group, with the top 16 in one batch, in two or spread.
-+* ``zero_rate``: Users with se_index 0 hold data in most sweeps and are never listed, also where release 1.1 would fill the list with them; sweeps with prb 0 list nobody.
++* ``zero_rate``: Users with se_index 0 hold data in most sweeps and are never listed, also where release 1.1 would fill the list with them; sweeps with prb 0 list nobody; a grant message without its header mark after a complete one is dropped.
  
  Order lines
  -----------
+@@ -85,17 +86,26 @@ in ``model/test_model.py`` makes the same kind of edits for the case check.
+ Surviving mutants
+ -----------------
+ 
+-``signoff run signoff/uls_rank.toml --only mutants`` leaves two survivors, and
+-its own proof gives up on both after eight time frames. Neither can change an
+-output, so we answer them with the proofs below rather than with tests.
++``signoff run signoff/uls_rank_eco1.toml --only mutants`` leaves two survivors,
++and its own proof gives up on both after eight time frames. Neither can change
++an output, so we answer them with the proofs below rather than with tests.
+ 
+ ======  ========================  ===========================================
+ Number  Place                     Change
+ ======  ========================  ===========================================
+ 1       rtl/grant_update.sv, 148  ``entry_count == 5'(j)`` stuck at 1, j = 15
+-24      rtl/metric_lane.sv, 255   ``key[0]`` of lane 1 stuck at 0
++24      rtl/metric_lane.sv, 259   ``key[0]`` of lane 1 stuck at 0
+ ======  ========================  ===========================================
+ 
++Mutant 102 (rtl/grant_update.sv, line 93, ``beat_last`` stuck at 0 in
++``!beat_last``) keeps a grant message open after its last beat. Release 1.1's
++``random`` case caught it, and no other case did. The zero-rate rule changes
++that case's lists, and with them the random draws that follow. In the new
++``random`` no list shows the mutant's effect, and it survived. ``zero_rate`` now
++sends its first grant message a second time without the header mark. The block
++must drop it, while the mutant adds it to the first message and runs a second
++pass. The run then fails at m_topk beat 1.
++
+ Mutant 1 makes every beat that takes a new entry of the grant table also write
+ entry 15. Let n be ``entry_count``. We claim that in every cycle n is the same
+ in both designs, entries 0 to n-1 are valid with the same users and sums, and
+@@ -122,13 +132,13 @@ takes the lane keys only when ``key_valid[0]`` is high, which happens in the
+ same cycles as ``key_valid[1]``, because the four lanes share the read timing
+ and copies of one reset. Nothing else reads the key, so no output changes after
+ reset. For the same reason synthesis replaces the two low user bits of each lane
+-by constants (``[[retimed]]`` in ``signoff/uls_rank.toml``).
++by constants (``[[retimed]]`` in ``signoff/uls_rank_eco1.toml``).
+ 
+ Coverage holes
+ --------------
+ 
+-``signoff run signoff/uls_rank.toml --only coverage`` reaches 850 of 852 lines
+-and 479 of 480 branches. The two lines and the branch are one case item:
++``signoff run signoff/uls_rank_eco1.toml --only coverage`` reaches 850 of 852
++lines and 479 of 480 branches. The two lines and the branch are one case item:
+ 
+ ===============  ====  =========================================================
+ File             Line  Why it is not reached

@@ -3,6 +3,7 @@
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: synth floorplan place cts repair groute route eco final gds handoff clean
 
@@ -35,23 +36,44 @@ clean:
 SIGNOFF_CONFIG := signoff/uls_rank.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff model-test bench-check reset-sim early placed-check scan-sim picture routed-picture ci
+.PHONY: signoff model-test bench-check eco1-bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
-# Full sign-off from a clean checkout: the flow to GDS, the hand-off views (which
-# sign-off compares with the committed ones in views/), the command, then our own
-# checks on the routed design; every part runs, and any failure fails the target
+# Full sign-off from a clean checkout: release 1.1 to GDS and its hand-off
+# views (which sign-off compares with the committed ones in views/), the
+# command, then our own checks on the routed design; beside it, once release
+# 1.1's final database is there, ECO 1 (release 1.2) on that database with the
+# same steps. Every part runs, and any failure fails the target. The two
+# sign-off runs take turns, since each writes runs/signoff.csv with --record.
 SIGNOFF_OUT := build/signoff/uls_rank
+ECO_SIGNOFF_CONFIG := signoff/uls_rank_eco1.toml
+ECO_SIGNOFF_OUT := build/signoff/uls_rank_eco1
+SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_REPORTS)
+signoff:
+	@$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco1
+
+.PHONY: signoff-release signoff-eco1
+signoff-release: $(FINAL_GDS) $(FINAL_REPORTS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	$(MAKE) -k --no-print-directory routed-checks || status=1; \
+	exit $$status
+
+signoff-eco1: $(FINAL_GDS) $(FINAL_REPORTS)
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-handoff || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory eco1-routed-checks || status=1; \
 	exit $$status
 
 # Our own checks on the routed design
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+RESET_SIM_FINAL ?= build/reset_sim_final
+SCAN_SIM_FINAL ?= build/scan_sim_final
 .PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final \
   port-skew slew-check clone-record hold-origin
 routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew \
@@ -69,10 +91,10 @@ routed-fanout-report: $(FINAL_DB)
 	  $(OPENROAD_PYTHON) scripts/fanout_report.py
 
 reset-sim-final: $(FINAL_NETLIST)
-	NETLIST=$(FINAL_NETLIST) RESET_SIM_BUILD=build/reset_sim_final scripts/reset_sim.sh
+	NETLIST=$(FINAL_NETLIST) RESET_SIM_BUILD=$(RESET_SIM_FINAL) scripts/reset_sim.sh
 
 scan-sim-final: $(FINAL_DB)
-	SCAN_SIM_BUILD=build/scan_sim_final scripts/scan_sim.sh $(FINAL_DB)
+	SCAN_SIM_BUILD=$(SCAN_SIM_FINAL) scripts/scan_sim.sh $(FINAL_DB)
 
 # Port-register clock arrival, one session a corner; every corner runs
 PORT_SKEW_CORNERS := SS TT FF
@@ -102,8 +124,14 @@ clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 model-test:
 	python3 -m pytest -q model
 
+# Release 1.1's RTL and cases are frozen and were measured whole in its
+# release run; coverage and mutants follow the RTL that ships, release 1.2's
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
+
+eco1-bench-check: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_bench \
+	  -j $(SIGNOFF_CORES)
 
 reset-sim:
 	scripts/reset_sim.sh
@@ -126,4 +154,4 @@ PYTHON_EXE ?= python3
 routed-picture: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
-ci: model-test bench-check reset-sim placed-check scan-sim early
+ci: model-test eco-model-test eco-cases-check bench-check eco1-bench-check reset-sim placed-check scan-sim early

@@ -1,0 +1,163 @@
+# Release 1.1's cells in the ECO: held in place by name, and checked after each step
+
+# name -> {master x y orient}, from the table that the netlist edit wrote
+proc read_start_cells {path} {
+  set cells [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] name master x y orient
+    dict set cells $name [list $master $x $y $orient]
+  }
+  close $channel
+  if {![dict size $cells]} {
+    error "no start cell in $path"
+  }
+  return $cells
+}
+
+# Every start cell is LOCKED around a legalization; the old status comes back after
+proc lock_start_cells {cells} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "start cell $name is missing"
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  return $held
+}
+
+proc release_start_cells {held} {
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+
+# A start cell keeps its place and orientation; its master may change only to
+# one of the same footprint (a threshold-voltage swap)
+proc check_start_cells {cells step} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  dict for {name entry} $cells {
+    lassign $entry master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$step: start cell $name was removed"
+    }
+    if {[list {*}[$inst getLocation]] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      error "$step: start cell $name moved from ($x $y $orient) to ([$inst getLocation] [$inst getOrient])"
+    }
+    set now [$inst getMaster]
+    if {[$now getName] ne $master} {
+      set old [$db findMaster $master]
+      if {[$old getWidth] != [$now getWidth] || [$old getHeight] != [$now getHeight]} {
+        error "$step: start cell $name changed from $master to [$now getName], another footprint"
+      }
+      incr swapped
+    }
+  }
+  puts "$step: [dict size $cells] start cells in place, $swapped with another threshold voltage"
+  return $swapped
+}
+
+# Signal nets of the cells that the start lacks
+proc new_cell_nets {cells} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# dont_touch through the database, since the flat netlist's escaped names
+# miss in get_cells. Every net but the targets is held, and so is each start
+# cell that drives a target, so that repair buffers that net and never sizes
+# its driver, which would move. Loads stay free: a buffer takes them over.
+proc hold_for_repair {cells targets} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $targets [$net getName]]}]
+  }
+  dict for {name net} $targets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [dict exists $cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+}
+
+proc release_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
+}
+
+proc release_all {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  release_cells
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      error "net [$net getName] is still dont_touch"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      error "cell [$inst getName] is still dont_touch"
+    }
+  }
+}
+
+# A pin left without an access point (DRT-1231) stops the router, on a net
+# beside the change: that net loses its wires too and the route runs again.
+# The router prints the pin with the database's own escapes.
+proc route_changed_nets {stage report attempts} {
+  set block [ord::get_db_block]
+  set attempt 1
+  while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+      -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "$stage route attempt $attempt: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$stage route attempt $attempt stopped on $pin, which has no net here: $message"
+    }
+    set net [$iterm getNet]
+    destroy_wires [list $net]
+    puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231) at $pin;\
+      [$net getName] lost its wires and the route runs again"
+    flush $report
+    incr attempt
+  }
+  return [drt::detailed_route_num_drvs]
+}

@@ -117,3 +117,112 @@ Bench runs are named as in ``design.json``.
        value is unbiased. The model follows it bit for bit.
      - model test of the dither case; bench runs ``test=workload`` and
        ``test=saturation``
+
+Release 1.2 ECO
+---------------
+
+The plan for ECO 1 (a user whose rate is zero is not eligible, made on release
+1.1's routed database) was read against the requirements, the specification, the
+RTL, the model, the case generator, the bench and the flow scripts, and cases
+were worked through it (rows 14 to 17). The ECO's scripts were then read the same
+way, with the specification change and the requirements, working a sweep with
+``prb`` 0, ``se_index`` changed between sweeps and during one, grants for a user
+with ``se_index`` 0, a reset in mid-sweep, scan shift through the edited lanes
+and the frozen placement and clock tree beside the new cells (rows 18 to 22).
+That second reading took place after the edit and the first route had been tried
+on a copy of release 1.1's final database, and before the release run.
+Configurations are named as in ``signoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The term adds a pin to each lane's nine ``sweep_prb`` and four
+       ``capture_se_index`` nets. Such a net was routed at 212 um for 131 um of
+       half-perimeter with 341 ps of slew, and release 1.1 had 2.7 ps of room at
+       SS. The release flow's slew round may upsize a start driver and locks only
+       cells whose master is unchanged, so that cell would move. The start
+       database is also filled to the last site.
+     - high
+     - Fillers come out first and the rows are filled once at the end. Every start
+       cell is locked by name around each legalization, a start cell that drives
+       a changed net is dont_touch while ``repair_design`` runs, and every step
+       checks every start cell's place.
+     - ``frozen`` of ``uls_rank_eco1`` (cells_moved 0), the ECO's start-cell
+       report, and a round with a lowered slew target (``runs/eco1.rst``)
+   * - 15
+     - The bench opens ``tests/cases`` unless ``+cases`` is given, so the patched
+       RTL fails ``saturation``, whose third list expects count 16 where release
+       1.2 sends 0. A bench patched under ``build/`` would escape the lock.
+     - high
+     - No bench patch. The ECO's design description runs the locked ``tb/`` and
+       points every run at the copy's cases with ``+cases``.
+     - bench of ``uls_rank_eco1``; the same runs without ``+cases`` fail at
+       ``saturation`` (``runs/eco_cases.rst``)
+   * - 16
+     - ``saturation`` sweeps with ``prb`` 0 and configures user 714 with
+       ``se_index`` 0. ``random`` draws ``se_index`` from 0 to 15 and ``prb`` from
+       0 to 511, so all its lists change, and its grant and BSR files with them.
+     - medium
+     - Both are regenerated in the copy with their own seeds and their list
+       changes recorded. The nine other cases stay byte-equal.
+     - ``make eco-model-test``, ``make eco-cases-check`` in CI, the bench of
+       ``uls_rank_eco1``
+   * - 17
+     - The mutant draw cannot be told to take the new term, and CI running only
+       lock, design and bench on the ECO would leave coverage and mutants on
+       release 1.1's RTL.
+     - medium
+     - A fault removes the term (``eco/faults/no_rate_term.patch``, fails the
+       bench). CI runs coverage and mutants on ``uls_rank_eco1`` and only lock,
+       design and bench on ``uls_rank``.
+     - ``faults`` of ``uls_rank_eco1``; CI
+   * - 18
+     - From a clean checkout nothing made ``build/eco/src``, so the ECO's design
+       description named files that did not exist, and ``make signoff`` ran only
+       ``uls_rank``.
+     - high
+     - ``make eco-src`` builds the copy from HEAD, the ECO's synthesis and stages
+       depend on it, and ``make signoff`` runs both configurations.
+     - CI on a clean clone; the release 1.2 run
+   * - 19
+     - With only the RTL patched, the copy's model and cases were release 1.1's,
+       so the ECO's bench failed against the ECO, and no case sent a sweep with
+       ``prb`` 0 or set ``se_index`` from 0 between two sweeps.
+     - high
+     - The model and generator patches, the model tests and the case
+       ``zero_rate`` (row 16).
+     - ``make eco-model-test``; extra bench ``test=zero_rate`` of
+       ``uls_rank_eco1``
+   * - 20
+     - The rounds held every start cell dont_touch during hold repair. Every hold
+       endpoint is a start flop, and OpenROAD inserts no buffer in front of a
+       dont_touch load, so a rerouted scan link short of hold (lane 0's
+       ``sweep_prb[2]`` to ``sweep_prb[1]``, with +1.5 ps at FF in release 1.1)
+       could not be mended.
+     - medium
+     - Only start cells that drive a changed net are held, and only while
+       ``repair_design`` runs. Hold repair holds nets alone, and the lock and the
+       place check keep the start cells where they were.
+     - ``eco/eco_round.tcl``; hold at every corner in sign-off
+   * - 21
+     - The router prints a pin with the database's escapes
+       (``g_lane\[0\]...``), and the retry after DRT-1231 stripped them, so it
+       could never find the pin. The ECO's first route had no retry at all.
+     - medium
+     - The escapes are kept, and both ECO routes use one retry procedure. The
+       release flow's slew stage has the same fault and stays as it is, since its
+       scripts are frozen (README, open items).
+     - not exercised: no ECO route has met DRT-1231
+   * - 22
+     - ``make eco`` already named the release flow's routed timing ECO.
+     - low
+     - The ECO's targets are ``eco1``, ``eco1-handoff`` and
+       ``eco1-routed-checks``.
+     - ``Makefile``

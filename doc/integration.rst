@@ -7,7 +7,12 @@ Views
 -----
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from the
-final database of the flow.
+final database of the flow. Release 1.2 (ECO 1) has the same files, built by ``make
+eco1-handoff`` into ``build/eco/handoff`` from the ECO's final database. Its pins,
+outline and abstract equal release 1.1's, and its port timing differs by up to
+1.3 ps (the setup of ``s_grant_valid`` and ``s_grant_last``), so both sets of
+committed models are kept: ``views/`` holds release 1.1's and
+``views/release_1_2/`` release 1.2's.
 
 ================================  ==========================================================
 File                              Contents
@@ -145,6 +150,23 @@ SRAMs' (19.5 mW from their Liberty views and 18.0 mW that the limits add per mac
 rest, 12.3 mW, splits into 2.6 mW for the clock network, 3.7 mW for the registers
 and 6.0 mW for the combinational cells. The SRAM views are typical only,
 so both figures are estimates.
+
+Engineering changes
+-------------------
+
+A change after release is made as an ECO on the released database, so that
+the rest of the layout stays as it was signed off. Release 1.2 (ECO 1) adds 22
+cells inside the metric lanes and moves, removes or resizes none of release
+1.1's. Ports, pins, outline, obstructions and clock trees are unchanged, so a
+floorplan built with release 1.1 takes release 1.2 as it is, with its own
+timing models, netlist, SPEF and GDS.
+
+``make backend handoff`` builds release 1.1 alone. ``make eco1 eco1-handoff``
+builds release 1.1's database and then release 1.2 on it, and ``make
+signoff`` runs sign-off and our own checks on both. A later ECO follows the
+same form: its RTL and test changes as patches in ``eco/`` on a copy, a script
+that edits the last release's final database, and a sign-off configuration of
+its own whose frozen table names that database.
 
 Not checked
 -----------

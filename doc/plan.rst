@@ -123,6 +123,12 @@ so ``L`` of an 18-bit value is at most 287 (9 bits). The sweep's group, PRB budg
 weights and bias are copied into each lane when the sweep request is accepted, so a
 configuration packet behind the request never reaches a sweep in flight.
 
+From release 1.2 a user is eligible only when its rate is non-zero, so a user
+with ``se_index`` 0, or any user in a sweep with ``prb`` 0, is left out of the list.
+The lane ANDs ``|capture_se_index`` and ``|sweep_prb`` into the eligibility
+register's input. This change was made as an ECO on release 1.1's routed database
+(see Flow).
+
 The sort key is ``{M, ~user}``, 22 bits. Ties go to the lower user ID and no two
 keys are equal, so the order is total and the list is unique.
 
@@ -366,6 +372,24 @@ The same rounds put delay cells on any hold endpoint that the swaps leave below
 arrivals that the repair timed on placement parasitics.
 LVT comes first (flops and clock buffers), SLVT only where a path needs it and on
 at most 28% of cells, and RVT where slack allows, for leakage.
+
+A functional change after release is made as an ECO on the released database,
+while the released RTL, flow scripts, model, bench and cases stay as they are, so
+that make still builds that release. ECO 1 (release 1.2, ``eco/``) shows the
+steps. The RTL, model and case changes are patches that ``make eco-src`` applies
+to a copy under ``build/eco/src``, and the patched RTL is synthesized with the
+release flow's settings, since sign-off proves the ECO's database against that
+netlist. A Python script on OpenDB then takes the fillers out of release 1.1's
+final database, records every cell's place, and adds the new logic in front of
+the registers it feeds, found by name. The new cells are legalized with every
+start cell locked, and their nets are buffered where Steiner estimates ask for it,
+with any start cell that drives such a net held, so that it gets a buffer rather
+than a larger size, which would move it. Only the nets that gained or lost a pin
+lose their wires and are routed again among the kept ones. The release flow's
+slew and hold rounds follow in the same form, then its own fill, final views,
+GDS and hand-off. Every step checks that each start cell is where it was. The
+ECO has its own sign-off configuration (``signoff/uls_rank_eco1.toml``) with the
+same limits and a frozen table against release 1.1's final database.
 
 Verification
 ------------

@@ -121,9 +121,10 @@ puts $report "Round $::env(ECO_ROUND): $new_cells new cells and $changed_cells r
   [dict size $targets] target nets; [dict size $touched] nets changed, of which $destroyed had wires and lost them"
 flush $report
 
-global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+global_route_changed_nets [dict keys $touched] $stage $report
 
 set violations [route_changed_nets $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
+check_routed [dict keys $touched] wires
 check_start_cells $cells "round $::env(ECO_ROUND) after detailed route"
 puts $report "Router violations after the round's route: $violations"
 close $report

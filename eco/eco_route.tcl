@@ -15,26 +15,16 @@ set stage eco_2_route
 set report [open $::env(REPORTS_DIR)/$stage.txt w]
 
 # The netlist edit ran in another session, so the global router has not seen
-# it. Each new cell's pins are connected again once incremental mode is on,
-# which marks their nets for routing.
+# it; the changed nets are marked for it below, once their cells are placed
 global_route -start_incremental
-set new_cells {}
+global_connect
+set new_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $cells [$inst getName]]} {
-    lappend new_cells $inst
+    incr new_cells
   }
 }
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-global_connect
-puts $report "New cells from the netlist edit: [llength $new_cells]"
+puts $report "New cells from the netlist edit: $new_cells"
 
 # Design rules of the changed nets on Steiner estimates
 estimate_parasitics -placement
@@ -68,8 +58,9 @@ foreach name [lsort [dict keys $targets]] {
 }
 flush $report
 
-global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+global_route_changed_nets [dict keys $targets] $stage $report
 set violations [route_changed_nets $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
+check_routed [dict keys $targets] wires
 check_start_cells $cells "after detailed route"
 puts $report "Router violations after the ECO route: $violations"
 close $report

@@ -82,6 +82,77 @@ proc new_cell_nets {cells} {
   return $nets
 }
 
+# Every pin of these nets is connected again, which marks each net for the
+# incremental global route
+proc mark_for_routing {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# The incremental global route can leave a net that another session created
+# without guides, and the detailed router then leaves it open. Such a net is
+# made again under its own name in a second incremental pass, which routes it.
+proc global_route_changed_nets {names stage report} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    lappend nets [$block findNet $name]
+  }
+  mark_for_routing $nets
+  global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+  set missing {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+      lappend missing $net
+    }
+  }
+  if {![llength $missing]} {
+    return
+  }
+  puts $report "Nets left without guides by the incremental global route, made again and routed: [llength $missing]"
+  global_route -start_incremental
+  foreach net $missing {
+    set name [$net getName]
+    puts $report "  $name"
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  flush $report
+  global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion_2.rpt
+  check_routed $names guides
+}
+
+# Each net must have guides after the global route and wires after the detailed one
+proc check_routed {names what} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name is missing"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {$what eq "guides" && ![llength [$net getGuides]]} {
+      error "net $name has no global-route guide"
+    }
+    if {$what eq "wires" && [$net getWire] eq "NULL"} {
+      error "net $name has no wire after detailed route"
+    }
+  }
+}
+
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {

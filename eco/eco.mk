@@ -121,14 +121,37 @@ eco1-handoff: eco1 | $(ECO_FLOW)/lib
 # The release flow's routed checks, and the clone record, which must equal
 # release 1.1's since the ECO adds and removes no register. The reset
 # simulation reads the locked cases: its three runs are equal in the copy.
-eco1-routed-checks: eco1 | $(ECO_FLOW)/lib
+# The stage and fanout reports name each register's unit from the hierarchy
+# that synthesis writes; release 1.2's is its own synthesis's.
+# The clone record's header names the routed database that it read, so the
+# comparison starts after the header (the title and the paragraph that names
+# the databases) and takes every line of the record's body.
+ECO_HIERARCHY := $(ECO_REPORTS)/hierarchy.tsv
+ECO_CLONE_RECORD := $(ECO_REPORTS)/clone_record.rst
+record_body = awk 'blank >= 2; /^$$/ { blank++ }' $(1)
+
+$(ECO_HIERARCHY): $(ECO_SYNTH)
+	@mkdir -p $(@D)
+	cp $(ECO_SYNTH_DIR)/reports/hierarchy.tsv $@
+
+eco1-routed-checks: eco1 $(ECO_HIERARCHY) | $(ECO_FLOW)/lib
 	@status=0; \
 	$(ECO_SUBMAKE) -k RESET_SIM_FINAL=$(ECO_DIR)/reset_sim_final SCAN_SIM_FINAL=$(ECO_DIR)/scan_sim_final \
 	  routed-checks || status=1; \
-	PRE_CLONE_DB=$(GLOBAL_PLACE_DB) ROUTED_DB=$(ECO_FINAL_DB) CLONE_RECORD=$(ECO_REPORTS)/clone_record.rst \
+	PRE_CLONE_DB=$(GLOBAL_PLACE_DB) ROUTED_DB=$(ECO_FINAL_DB) CLONE_RECORD=$(ECO_CLONE_RECORD) \
 	  $(OPENROAD_PYTHON) scripts/clone_record.py || status=1; \
-	cmp runs/clone_record.rst $(ECO_REPORTS)/clone_record.rst || status=1; \
+	$(MAKE) --no-print-directory eco1-clone-compare || status=1; \
 	exit $$status
+
+.PHONY: eco1-clone-compare
+eco1-clone-compare:
+	@$(call record_body,runs/clone_record.rst) > $(ECO_CLONE_RECORD).release_1_1.body; \
+	$(call record_body,$(ECO_CLONE_RECORD)) > $(ECO_CLONE_RECORD).body; \
+	lines=$$(wc -l < $(ECO_CLONE_RECORD).release_1_1.body); \
+	if [ "$$lines" -lt 10 ]; then echo "FAIL  runs/clone_record.rst has $$lines lines after its header"; exit 1; fi; \
+	if diff $(ECO_CLONE_RECORD).release_1_1.body $(ECO_CLONE_RECORD).body; then \
+	  echo "PASS  clone record of $(ECO_FINAL_DB) equals runs/clone_record.rst after the header ($$lines lines)"; \
+	else echo "FAIL  clone record of $(ECO_FINAL_DB) differs from runs/clone_record.rst"; exit 1; fi
 
 ECO_STAGES := eco_1_edit eco_2_route eco_2_route_extract eco_3_round_1 eco_3_round_1_extract eco_3_round_2 \
   eco_3_round_2_extract eco_3_round_3 eco_4_final eco_5_shift_report 6_3_gds eco_6_start_cells

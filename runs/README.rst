@@ -197,6 +197,18 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 75,133 cells, 9,479.7 um2, 57.20%, SLVT 1.01%; 2,057 hold cells, 1,402 tree cells; 49.83 mW
 
+   * - `eco1`_ (release 1.2)
+     - ``e10ab2a``, whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone; ``3592bfa`` (own-check rules) again in the same clone
+     - release 1.1 to GDS, ECO 1 on its database to GDS and views, SIGNOFF PASS on both configurations (28 and 30 passed), own checks passed after the fix; cases in `eco_cases`_
+     - +35.1 / +155.4
+     - 0
+     - +11.0 SS, +6.2 TT, +1.5 FF
+     - 78 nets rerouted; ECO route 0 violations in 6 passes
+     - 0 beyond stock rules; LVS pass
+     - 75,155 cells (22 added, 0 removed, resized or moved), 9,482.0 um2, 57.21%; 49.83 mW; ECO stage 1,355 s
+
+.. _eco1: eco1.rst
+.. _eco_cases: eco_cases.rst
 .. _release_1_1: release_1_1.rst
 .. _trial_1_1: trial_1_1.rst
 .. _hold_repair: hold_repair.rst

@@ -227,5 +227,7 @@ by 10%, so every SRAM path figure is an estimate.
 
 The second run is the one that CI repeats on every landing (``make ci`` from a clean
 checkout, 533 s on this machine, 738 s once the reset and scan simulations joined,
-1,286 s on ``1661b78``). Its reports are in ``build/flow/reports``, and
+1,286 s on ``1661b78``; with release 1.2's model tests, case comparison and
+bench, coverage and mutants, 942 s on ``e10ab2a`` beside a release run and
+637 s on ``3bda447`` alone). Its reports are in ``build/flow/reports``, and
 short excerpts are in the records.

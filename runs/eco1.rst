@@ -202,6 +202,14 @@ checkout at ``3592bfa``, with its build folder linked to the clone's, ended
 ``SIGNOFF PASS uls_rank_eco1: 32 passed; not applicable: antenna, levels`` in
 1,374 s, lock and record passing.
 
+CI
+--
+
+``make ci`` now runs release 1.2's model tests, the ``cmp`` of its nine
+unchanged cases, and its bench, coverage and mutants, and release 1.1's bench
+alone. ``.ci/run`` on a clean clone with an empty HOME passed in 942 s on
+``e10ab2a`` (beside the release run's flow) and in 637 s on ``3bda447`` alone.
+
 Before and after
 ----------------
 

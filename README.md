@@ -25,9 +25,11 @@ in the same clone at `3592bfa` rebuilt nothing of either flow and passed whole,
 and `signoff run signoff/uls_rank_eco1.toml --release` on that build ended
 SIGNOFF PASS (Release 1.2 below, `runs/eco1.rst`).
 
-Release 1.1 (`6ab37a1`) stays signed off and is rebuilt unchanged by the same
-`make signoff` (or alone by `make signoff-release`); release 1.0 (`c339685`)
-stays buildable (Release 1.0 below).
+Release 1.1 (`6ab37a1`) stays signed off. The same `make signoff` rebuilds it
+(`make signoff-release` alone builds and signs off only release 1.1), and in
+the release 1.2 run its views equalled the committed ones in `views/` and its
+sign-off figures those of its own release run. Release 1.0 (`c339685`) stays
+buildable (Release 1.0 below).
 
 The table below gives release 1.2's figures, from the release 1.2 run of
 `e10ab2a` (Release 1.2 below) unless it names another source. Release 1.1's are
@@ -107,6 +109,8 @@ the records of its run.
   both. Release 1.1's database (`build/flow/6_final.odb`) is the ECO's start and
   is not changed by it; its figures in this run equal those of release 1.1's own
   run (`runs/signoff.csv`, row `uls_rank`).
+- CI (`make ci` through `.ci/run`, clean clone, empty HOME): 942 s on `e10ab2a`
+  beside the release run's flow, 637 s on `3bda447` alone.
 - Views: `views/` holds release 1.1's abstract and timing models, and
   `views/release_1_2/` release 1.2's. The LEF is the same; the Liberty port
   timing of `s_grant_valid` and `s_grant_last` differs by up to 1.3 ps, beyond

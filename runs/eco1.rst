@@ -230,11 +230,12 @@ What was not checked
 * Sign-off's drc runs the deck on 64 of the 320 windows of the die. In the
   release run 10 of the 22 new cells lay in a checked window
   (``scripts/eco_drc_windows.py`` on the windows' GDS in
-  ``build/signoff/uls_rank_eco1/drc``). Five more draws on the same build
+  ``build/signoff/uls_rank_eco1/drc``). Thirteen more draws on the same build
   (``signoff run signoff/uls_rank_eco1.toml --only drc --seed N`` for N = 2 to
-  6, each in a folder of its own) passed, and the six draws together held 17 of
-  the 22 cells; lane 1's two ``sweep_prb`` AND gates, lane 2's and lane 3's
-  AOI21 and lane 3's ``se_index`` AND4 lay in no checked window. The router
+  14, each in a folder of its own, 765 to 1,214 s each) all passed, and the
+  fourteen draws together held 20 of the 22 cells; lane 3's AOI21
+  (161.622, 69.120) and ``se_index`` AND4 (161.676, 71.280) lay in no checked
+  window in any draw. The router
   reported 0 violations on every changed net.
 * The extra bench case ``zero_rate`` runs in coverage and mutants only, not in
   the bench check, in gatesim or at ``--release``, since ``[[extra_bench]]``

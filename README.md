@@ -8,7 +8,7 @@ four metric lanes, a bitonic sorter and a top-16 merge, and applies grant messag
 to queues and averages. A 528-bit transport bus of another block passes through on
 its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
-![Routed layout from the GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
+![Routed layout from release 1.1's GDS (release 1.2 adds 22 cells and reroutes 78 nets, which do not stand out at this scale): metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
 
 ## Status
 
@@ -364,10 +364,10 @@ Release 1.2 (ECO 1):
   eco1-routed-checks`' rules; the passing `make signoff` is a second run in the
   same clone at `3592bfa`, which ran no flow stage. No whole run from a clean
   clone of `3592bfa` has been made.
-- Sign-off's drc judges 64 of the 320 windows of the die in a run. Six draws on release 1.2's
-  build (the release run's and `--seed` 2 to 6) passed and held 17 of the ECO's
-  22 cells in checked windows; 5 lay in none (`runs/eco1.rst`, What was not
-  checked).
+- Sign-off's drc judges 64 of the 320 windows of the die in a run. Fourteen draws on release 1.2's
+  build (the release run's and `--seed` 2 to 14) passed and held 20 of the
+  ECO's 22 cells in checked windows; lane 3's AOI21 and `se_index` AND4 lay in
+  none (`runs/eco1.rst`, What was not checked).
 - The case `zero_rate` runs in sign-off's coverage and mutants only (as
   `[[extra_bench]]`), not in the bench check, gatesim or the release bars. The
   bench check and gatesim run `saturation` and `random`, which change under the

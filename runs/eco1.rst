@@ -215,11 +215,11 @@ Before and after
 
 From the two configurations of the same run. Setup at SS and hold at TT and FF
 are unchanged to 0.1 ps. Hold at SS rose from +9.6 to +11.0 ps on the same
-endpoint (``scan_in[6]`` to ``u_bank_seq.g_bank[2].select_job``), whose input
-wire the router laid again as a neighbour of a changed net. The FF hold of a
+endpoint (``scan_in[6]`` to ``u_bank_seq.g_bank[2].select_job``), most likely
+because the router laid its wires again beside a changed net (not traced). The FF hold of a
 path that the ECO did not touch (``u_bsr_decoder.job_queue_data[76]`` into
 ``g_bank[1].u_queue_bank.u_macro``) fell from +2.3 to +1.7 ps in the flow's
-final report for the same reason; the worst FF hold, +1.5 ps on a sorter scan
+final report, likely for the same reason; the worst FF hold, +1.5 ps on a sorter scan
 link, is unchanged. Power on the workload rose by 0.004 mW (0.03%), 0.002 mW of it
 combinational and 0.001 mW clock network. The README's Release 1.2 section has the
 full table.

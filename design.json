@@ -65,7 +65,7 @@
       "+test=reset_grant +seed=6",
       "+test=reset_topk +seed=7",
       "+test=random +gaps=1 +stall=30 +seed=11",
-      "+test=workload +gaps=1 +stall=20 +seed=2",
+      "+test=zero_rate +gaps=1 +stall=20 +seed=2",
       "+test=dense"
     ]
   },

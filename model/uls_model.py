@@ -242,16 +242,22 @@ class UlsRank:
                 self.queues[user] = drain(self.queues[user], (s + 255) // 256)
 
     # Sweep
+    def user_rate(self, user, prb):
+        return min(SPECTRAL_EFFICIENCY[self.se_index[user]] * prb, 256 * sum(self.queues[user]))
+
     def user_metric(self, user, prb):
         queues = self.queues[user]
         lcg = next(k for k in range(LCGS) if queues[k])
-        rate = min(SPECTRAL_EFFICIENCY[self.se_index[user]] * prb, 256 * sum(queues))
-        return metric(rate, self.avg[user], self.weights[lcg], self.bias)
+        return metric(self.user_rate(user, prb), self.avg[user], self.weights[lcg], self.bias)
+
+    def eligible(self, user, group, prb):
+        # A zero rate (se_index 0 or prb 0) leaves the user out, because it cannot carry data
+        return self.attached[user] and self.group[user] == group and self.user_rate(user, prb) > 0
 
     def sweep(self, group, prb, tag):
         keys = []
         for user in range(USERS):
-            if self.attached[user] and self.group[user] == group and sum(self.queues[user]):
+            if self.eligible(user, group, prb):
                 keys.append((self.user_metric(user, prb), -user))
         keys.sort(reverse=True)
         ranked = [(-negative_user, m) for m, negative_user in keys[:LIST_LENGTH]]

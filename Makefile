@@ -3,7 +3,6 @@
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 .PHONY: synth floorplan place cts repair groute route eco final gds handoff clean
 
@@ -36,38 +35,20 @@ clean:
 SIGNOFF_CONFIG := signoff/uls_rank.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff model-test bench-check eco1-bench-check reset-sim early placed-check scan-sim picture routed-picture ci
+.PHONY: signoff model-test cases-check bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
-# Full sign-off from a clean checkout: release 1.1 to GDS and its hand-off
+# Full sign-off from a clean checkout: release 1.3 to GDS and its hand-off
 # views (which sign-off compares with the committed ones in views/), the
-# command, then our own checks on the routed design; beside it, once release
-# 1.1's final database is there, ECO 1 (release 1.2) on that database with the
-# same steps. Every part runs, and any failure fails the target. The two
-# sign-off runs take turns, since each writes runs/signoff.csv with --record.
+# command, then our own checks on the routed design. Every part runs, and any
+# failure fails the target.
 SIGNOFF_OUT := build/signoff/uls_rank
-ECO_SIGNOFF_CONFIG := signoff/uls_rank_eco1.toml
-ECO_SIGNOFF_OUT := build/signoff/uls_rank_eco1
-SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_FLAGS ?=
 
-signoff:
-	@$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco1
-
-.PHONY: signoff-release signoff-eco1
-signoff-release: $(FINAL_GDS) $(FINAL_REPORTS)
+signoff: $(FINAL_GDS) $(FINAL_REPORTS)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory routed-checks || status=1; \
-	exit $$status
-
-signoff-eco1: $(FINAL_GDS) $(FINAL_REPORTS)
-	@status=0; \
-	$(MAKE) --no-print-directory eco1-handoff || status=1; \
-	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
-	  $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory eco1-routed-checks || status=1; \
 	exit $$status
 
 # Our own checks on the routed design
@@ -75,9 +56,9 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 RESET_SIM_FINAL ?= build/reset_sim_final
 SCAN_SIM_FINAL ?= build/scan_sim_final
 .PHONY: routed-checks design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final \
-  port-skew slew-check clone-record hold-origin
+  port-skew slew-check clone-record hold-origin spare-record
 routed-checks: design-report routed-stage-report routed-fanout-report reset-sim-final scan-sim-final port-skew \
-  slew-check
+  slew-check spare-record
 
 design-report: $(FINAL_DB)
 	$(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
@@ -117,6 +98,17 @@ hold-origin: $(CTS_DB) $(FINAL_DB)
 	HOLD_LIST=$(HOLD_LIST) $(OPENROAD_PYTHON) scripts/design_report.py $(FINAL_DB)
 	INPUT_DB=$(CTS_DB) HOLD_LIST=$(HOLD_LIST) $(OPENROAD) scripts/hold_origin.tcl
 
+# Spare cells: the record that the next metal-only ECO takes its spares from,
+# and the checks of scripts/spare_record.py (mix, ties, scan, worst distance)
+export SPARE_MAX_DISTANCE := 20
+SPARE_RECORD := $(REPORTS_DIR)/spare_cells.tsv
+spare-record: $(FINAL_DB)
+	$(OPENROAD_PYTHON) scripts/spare_record.py $(FINAL_DB) $(SPARE_RECORD)
+
+.PHONY: placed-spares
+placed-spares: place
+	$(OPENROAD_PYTHON) scripts/spare_record.py $(PLACE_DB) $(REPORTS_DIR)/spare_cells_placed.tsv
+
 # Register clones, from the databases before cloning and after routing
 clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 	PRE_CLONE_DB=$(GLOBAL_PLACE_DB) ROUTED_DB=$(FINAL_DB) $(OPENROAD_PYTHON) scripts/clone_record.py
@@ -124,13 +116,22 @@ clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 model-test:
 	python3 -m pytest -q model
 
-# Release 1.1's RTL and cases are frozen and were measured whole in its
-# release run; coverage and mutants follow the RTL that ships, release 1.2's
-bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
+# The case generator writes the twelve locked case folders again, in a copy of
+# the committed model and cases, and each file must equal the committed one
+CASES_COPY := build/cases_check
+cases-check:
+	@rm -rf $(CASES_COPY) && mkdir -p $(CASES_COPY)
+	@git archive HEAD model tests/cases | tar -x -C $(CASES_COPY)
+	@cd $(CASES_COPY) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py > generator.log
+	@status=0; count=0; \
+	for file in $$(cd tests/cases && find . -type f | sort) $$(cd $(CASES_COPY)/tests/cases && find . -type f | sort); do \
+	  cmp tests/cases/$$file $(CASES_COPY)/tests/cases/$$file || status=1; count=$$((count + 1)); \
+	done; \
+	if [ $$status = 0 ]; then echo "cases-check: the generator's $$((count / 2)) files equal tests/cases"; \
+	else echo "cases-check: FAIL"; fi; exit $$status
 
-eco1-bench-check: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_bench \
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
 	  -j $(SIGNOFF_CORES)
 
 reset-sim:
@@ -154,4 +155,4 @@ PYTHON_EXE ?= python3
 routed-picture: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
-ci: model-test eco-model-test eco-cases-check bench-check eco1-bench-check reset-sim placed-check scan-sim early
+ci: model-test cases-check bench-check reset-sim placed-check scan-sim placed-spares early

@@ -1,5 +1,8 @@
 # Release 1.1's cells in the ECO: held in place by name, and checked after each step
 
+# Wire removal and the changed-net route, shared with the flow's slew stage
+source flow/route_procs.tcl
+
 # name -> {master x y orient}, from the table that the netlist edit wrote
 proc read_start_cells {path} {
   set cells [dict create]
@@ -153,18 +156,6 @@ proc check_routed {names what} {
   }
 }
 
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
 # dont_touch through the database, since the flat netlist's escaped names
 # miss in get_cells. Every net but the targets is held, and so is each start
 # cell that drives a target, so that repair buffers that net and never sizes
@@ -206,29 +197,4 @@ proc release_all {} {
       error "cell [$inst getName] is still dont_touch"
     }
   }
-}
-
-# A pin left without an access point (DRT-1231) stops the router, on a net
-# beside the change: that net loses its wires too and the route runs again.
-# The router prints the pin with the database's own escapes.
-proc route_changed_nets {stage report attempts} {
-  set block [ord::get_db_block]
-  set attempt 1
-  while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-      -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "$stage route attempt $attempt: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$stage route attempt $attempt stopped on $pin, which has no net here: $message"
-    }
-    set net [$iterm getNet]
-    destroy_wires [list $net]
-    puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231) at $pin;\
-      [$net getName] lost its wires and the route runs again"
-    flush $report
-    incr attempt
-  }
-  return [drt::detailed_route_num_drvs]
 }

@@ -80,6 +80,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) flow/synth.tcl flow/scripts/synth_summary.py $(SY
 # 2. Floorplan, SRAMs, bus fences and pins
 export CORE_UTILIZATION := 54
 export CORE_ASPECT_RATIO := 1.3
+# Frozen outline: release 1.1's core, sized by the rule above from its netlist
+export CORE_SIZE := 194.454 149.580
 export CORE_MARGIN := 2.16
 export PLACE_SITE := asap7sc7p5t
 export QUEUE_MACRO := fakeram_256x128
@@ -135,6 +137,27 @@ CLONE_DB := $(FLOW_DIR)/3_2_clone.odb
 $(CLONE_DB): $(GLOBAL_PLACE_DB) flow/scripts/clone.py $(DB_SCRIPTS)
 	$(call run_stage,3_2_clone,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/clone.py)
 
+# 6b. Spare cells for metal-only ECOs, after cloning so that they are no
+# clone's load, and before stitching so that the spare flops join the core
+# chains and detailed placement legalizes every spare among the logic.
+# A cluster (LVT, the design's own Vt) serves a late fix in its area.
+export SPARE_VT := L
+export SPARE_CLUSTER := INVx2:2 BUFx2:1 NAND2x1:3 AND2x2:3 NOR2x1:3 OR2x2:3 AND4x1:1 OR4x1:1 AOI21x1:1 \
+  OAI21x1:1 AOI22x1:1 XOR2x2:1
+export SPARE_FLOP := SDFHx1
+export SPARE_FENCES := bus_stage1 bus_stage2
+export SPARE_TIE := TIELOx1
+export SPARE_TIE_PIN := L
+export SPARE_CLOCK := core_clk
+export SPARE_CHANNEL_PITCH := 20
+export SPARE_PAIR_POINTS := 2
+export SPARE_NORTH_PITCH := 19.5 17
+export SPARE_CLUSTER_ROWS := 3
+SPARES_DB := $(FLOW_DIR)/3_2_spares.odb
+
+$(SPARES_DB): $(CLONE_DB) flow/scripts/spares.py $(DB_SCRIPTS)
+	$(call run_stage,3_2_spares,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/spares.py)
+
 # 7. Scan stitching
 export SCAN_IN := scan_in
 export SCAN_OUT := scan_out
@@ -145,7 +168,7 @@ export SCAN_STRIPE := 5.4
 export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 STITCH_DB := $(FLOW_DIR)/3_3_stitch.odb
 
-$(STITCH_DB): $(CLONE_DB) flow/scripts/stitch.py $(DB_SCRIPTS)
+$(STITCH_DB): $(SPARES_DB) flow/scripts/stitch.py $(DB_SCRIPTS)
 	$(call run_stage,3_3_stitch,INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/stitch.py)
 
 # 8. Detailed placement, then placed timing with the stage and fanout reports

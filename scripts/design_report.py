@@ -242,6 +242,8 @@ for inst in block.getInsts():
         continue
     if inst in tree:
         purpose = "clock tree"
+    elif plain(inst.getName()).startswith("spare_"):
+        purpose = "spare ties" if name.startswith("TIE") else "spare flops" if is_flop(inst) else "spare gates"
     elif is_flop(inst):
         purpose = "flops"
     elif inst.getName().startswith(hold_prefix) and is_repeater(inst):

@@ -56,6 +56,15 @@ row_height = 0.27
 site_width = 0.054
 core_height = snap(math.sqrt((cell_area + macro_area) / utilization / aspect), row_height)
 core_width = snap(core_height * aspect, site_width)
+sized = f"{core_width:.3f} x {core_height:.3f} um"
+
+# The outline is frozen: CORE_SIZE gives the core that release 1.1 sized this
+# way, and the computed one is only reported
+if env.get("CORE_SIZE"):
+    core_width, core_height = map(float, env["CORE_SIZE"].split())
+    if abs(core_height / row_height - round(core_height / row_height)) > 1e-6 or \
+            abs(core_width / site_width - round(core_width / site_width)) > 1e-6:
+        raise SystemExit(f"CORE_SIZE {env['CORE_SIZE']} is not on the row and site grid")
 
 # The margin keeps rows on the M2 pattern and the SRAMs' M4 pins on track
 margin = float(env["CORE_MARGIN"])
@@ -237,6 +246,7 @@ report = [
     f"cell area with scan flops  {cell_area:10.1f} um2 ({flops} flops)",
     f"macro area                 {macro_area:10.1f} um2",
     f"core                       {core_width:.3f} x {core_height:.3f} um",
+    f"core sized from the cells  {sized}",
     f"die                        {die[2]:.3f} x {die[3]:.3f} um",
     f"utilization                {100 * (cell_area + macro_area) / (core_width * core_height):10.2f} %",
     f"bus columns                {column:.3f} um",

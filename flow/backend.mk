@@ -115,7 +115,7 @@ export ECO_BUFFER_MAX_WIRE_LENGTH := 50
 export ECO_ROUTE_ATTEMPTS := 4
 export ECO_SLEW_ROUNDS := 3
 SLEW_DB := $(FLOW_DIR)/5_5_slew.odb
-SLEW_INPUTS := flow/route_slew.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
+SLEW_INPUTS := flow/route_slew.tcl flow/route_procs.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
   $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 slew_round = $(call run_stage,5_5_slew_$(1),SLEW_ROUND=$(1) INPUT_DB=$(2) ECO_SPEF=$(3) OUTPUT_DB=$(4) \
   $(OPENROAD_ROUTE) flow/route_slew.tcl)

@@ -19,6 +19,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 source flow/timing_report.tcl
 source flow/slew.tcl
 source flow/repair_sdc.tcl
+source flow/route_procs.tcl
 
 set block [ord::get_db_block]
 
@@ -150,17 +151,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
 set destroyed [destroy_wires [dict values $touched]]
 puts $report "Buffer stage: $new_cells new cells and $changed_cells resized or moved, on [dict size $targets] target nets;\
   [dict size $touched] nets changed, of which $destroyed still had wires and lost them; every other net keeps its wires"
@@ -169,27 +159,7 @@ flush $report
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
-# A pin left without an access point (DRT-1231) stops the router, on a net
-# beside the change: that net loses its wires too and the route runs again
-set attempt 1
-while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
-  if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error "ECO route attempt $attempt: $message"
-  }
-  regsub -all {\\} $pin {} pin
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO route attempt $attempt stopped on $pin, which has no net here: $message"
-  }
-  set net [$iterm getNet]
-  destroy_wires [list $net]
-  puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231) at $pin;\
-    [$net getName] lost its wires and the route runs again"
-  flush $report
-  incr attempt
-}
-set violations [drt::detailed_route_num_drvs]
+set violations [route_changed_nets $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
 puts $report "Router violations after the ECO route: $violations"
 close $report
 append_report $::env(REPORTS_DIR)/$stage.txt report_wire_length -detailed_route -summary

@@ -1,0 +1,39 @@
+# Detailed route of changed nets among kept wires, shared by the slew stage
+# (flow/route_slew.tcl) and the ECO scripts (eco/)
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# A pin left without an access point (DRT-1231) stops the router, on a net
+# beside the change: that net loses its wires too and the route runs again.
+# The router prints the pin with the database's own escapes.
+proc route_changed_nets {stage report attempts} {
+  set block [ord::get_db_block]
+  set attempt 1
+  while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+      -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "$stage route attempt $attempt: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$stage route attempt $attempt stopped on $pin, which has no net here: $message"
+    }
+    set net [$iterm getNet]
+    destroy_wires [list $net]
+    puts $report "Route attempt $attempt stopped on a pin without access (DRT-1231) at $pin;\
+      [$net getName] lost its wires and the route runs again"
+    flush $report
+    incr attempt
+  }
+  return [drt::detailed_route_num_drvs]
+}

@@ -109,6 +109,21 @@ spare-record: $(FINAL_DB)
 placed-spares: place
 	$(OPENROAD_PYTHON) scripts/spare_record.py $(PLACE_DB) $(REPORTS_DIR)/spare_cells_placed.tsv
 
+# The record's checks must fail on a copy of the placed database with damaged
+# spares, and on the placed database with the distance limit below its worst
+SPARE_PROBE := build/spare_probe
+.PHONY: spare-record-probe
+spare-record-probe: place
+	@mkdir -p $(SPARE_PROBE)
+	$(OPENROAD_PYTHON) scripts/spare_record_probe.py $(PLACE_DB) $(SPARE_PROBE)/damaged.odb
+	@if $(OPENROAD_PYTHON) scripts/spare_record.py $(SPARE_PROBE)/damaged.odb $(SPARE_PROBE)/damaged.tsv \
+	    > $(SPARE_PROBE)/damaged.log 2>&1; then echo "FAIL  the record passed damaged spares"; exit 1; fi
+	@grep "^FAIL" $(SPARE_PROBE)/damaged.log | cut -c1-150
+	@if SPARE_MAX_DISTANCE=15 $(OPENROAD_PYTHON) scripts/spare_record.py $(PLACE_DB) $(SPARE_PROBE)/near.tsv \
+	    > $(SPARE_PROBE)/near.log 2>&1; then echo "FAIL  the record passed a 15 um limit"; exit 1; fi
+	@grep "^FAIL" $(SPARE_PROBE)/near.log
+	@echo "PASS  scripts/spare_record.py failed on both damaged inputs"
+
 # Register clones, from the databases before cloning and after routing
 clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 	PRE_CLONE_DB=$(GLOBAL_PLACE_DB) ROUTED_DB=$(FINAL_DB) $(OPENROAD_PYTHON) scripts/clone_record.py
@@ -155,4 +170,4 @@ PYTHON_EXE ?= python3
 routed-picture: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
-ci: model-test cases-check bench-check reset-sim placed-check scan-sim placed-spares early
+ci: model-test cases-check bench-check reset-sim placed-check scan-sim placed-spares spare-record-probe early

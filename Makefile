@@ -149,6 +149,17 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
 	  -j $(SIGNOFF_CORES)
 
+# Unit benches of the lane, the sorter and the whole block, on both simulators
+.PHONY: unit-test
+unit-test:
+	@status=0; \
+	tests/unit/run_metric_lane.sh > build/unit_metric_lane.log 2>&1 || status=1; \
+	for simulator in verilator iverilog; do \
+	  tests/unit/run_sorter.sh $$simulator > build/unit_sorter_$$simulator.log 2>&1 || status=1; \
+	  tests/unit/run_smoke.sh $$simulator > build/unit_smoke_$$simulator.log 2>&1 || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL" build/unit_*.log; exit $$status
+
 reset-sim:
 	scripts/reset_sim.sh
 
@@ -170,4 +181,4 @@ PYTHON_EXE ?= python3
 routed-picture: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
-ci: model-test cases-check bench-check reset-sim placed-check scan-sim placed-spares spare-record-probe early
+ci: model-test cases-check unit-test bench-check reset-sim placed-check scan-sim placed-spares spare-record-probe early

@@ -226,3 +226,91 @@ Configurations are named as in ``signoff/``.
      - The ECO's targets are ``eco1``, ``eco1-handoff`` and
        ``eco1-routed-checks``.
      - ``Makefile``
+
+Release 1.3 base
+----------------
+
+The plan for release 1.3 (ECO 1's function in the RTL, spare cells for later
+metal-only ECOs, and release 1.1's outline, pins, clocks and modes) was read
+against the requirements and the project as it stood at release 1.2: the locked
+files, the ECO scripts, the flow and the sign-off configuration. Cases were worked
+through it, and the spare grid was computed again from the core and the SRAM band
+(rows 23 to 27). Row 28 came from the placed database of the release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Spare flops with a tied clock. A spare flop whose CLK sits on its cluster's
+       tie cell is an unclocked register, which fails sign-off's constrained
+       check and the early check. Present at stitching, it stops the stitcher,
+       which finds no scan clock. Added after stitching, it is on no chain, so
+       the placed check and the scan simulation's flop count fail.
+     - high
+     - Spares are made after cloning and before stitching. Each spare flop has
+       its D tied low, its clock on the free-running ``core_clk`` tree near its
+       cluster and its place on one of the ten core chains, which count it.
+     - early and constrained checks, ``make placed-check``, and the scan
+       simulation of 12 chains
+   * - 24
+     - The kept ECO scripts cannot make a metal-only change. The ECO route picks
+       the nets of cells missing from the start record, and every spare is in
+       that record, so a rewired spare's nets keep their old wires and its new
+       pins stay open. The rounds insert buffers and delay cells and legalize
+       them, which a base-layer freeze fails at the first cell.
+     - high for the next ECO
+     - Release 1.3 keeps the scripts and writes the spare record. The metal-only
+       ECO routes a net list written by its edit, takes spares from the record in
+       place of repair cells, never removes fill, and is judged with
+       ``base_layers`` in the ``keep`` list of ``[frozen]`` (``eco/README.rst``).
+     - the next ECO's ``frozen`` check with ``base_layers`` (not yet run)
+   * - 25
+     - ``zero_rate`` cannot be a thirteenth bench run. The bench takes twelve runs
+       at most, and the locked run list already holds twelve. The case README
+       names ECO 1's configuration and RTL line numbers that the fold-in moves,
+       so it cannot be locked.
+     - high
+     - The locked run list replaces the workload run with gaps and stalls by
+       ``+test=zero_rate +gaps=1 +stall=20 +seed=2``. The lock holds the twelve
+       case folders and not the README.
+     - bench and gatesim of ``uls_rank``; mutants compared with release 1.2's
+       score
+   * - 26
+     - A hold floor of +5 ps is neither reached nor seen. The routed sessions load
+       only the slow and fast corners, so TT (+6.2 ps in release 1.2) is never
+       repaired, and the routed hold round repairs to +3 ps, so an endpoint at
+       +1.5 ps comes back every round and the last round stops the flow. Raising
+       the placed repair margin from 10 to 14 ps would cost about 1,500 to 2,000
+       delay cells.
+     - medium
+     - No hold floor above 0, with the 8 ps hold uncertainty as the margin. Setup
+       at SS of at least +25 ps stays, as a goal of the configuration.
+     - hold at SS, TT and FF in sign-off; the setup goal
+   * - 27
+     - A square 20 um grid of clusters misses the 20 um rule (27 um at 56
+       clusters, with 15.66 um channels and 2 um halos), an 18 um grid leaves a
+       lane channel without a cluster, and no cluster serves the bus columns. A
+       cluster of about 12 cells holds about one each of NAND2, NOR2, AND2 and
+       OR2, while ECO 1's term from two-input gates needs eleven of them and an
+       AOI21 in each lane, the gates of three clusters.
+     - medium
+     - Clusters on each channel's centre line at a 20 um pitch, a grid of about
+       19.5 by 17 um over the north band, two above each user-bank pair, and
+       spares in each bus fence (row 28). About 20 cells a cluster with the mix of
+       ``plan.rst`` (Spare cells), 1.5 to 2% of the cells.
+     - the spare record's worst distance and counts on the final database; the
+       worked mapping of ECO 1's term (``plan.rst``, Spare cells)
+   * - 28
+     - The bus columns hold about 2,000 lane and repair cells outside the fence
+       groups, as release 1.1's final database does. With spare repeaters alone
+       in the fences, the worst distance from a logic cell to a complete cluster
+       was 49.3 um.
+     - medium
+     - Four full clusters in each bus fence, on its centre line.
+     - spare record of the placed database (17.85 um)

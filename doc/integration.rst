@@ -7,12 +7,7 @@ Views
 -----
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from the
-final database of the flow. Release 1.2 (ECO 1) has the same files, built by ``make
-eco1-handoff`` into ``build/eco/handoff`` from the ECO's final database. Its pins,
-outline and abstract equal release 1.1's, and its port timing differs by up to
-1.3 ps (the setup of ``s_grant_valid`` and ``s_grant_last``), so both sets of
-committed models are kept: ``views/`` holds release 1.1's and
-``views/release_1_2/`` release 1.2's.
+final database of the flow.
 
 ================================  ==========================================================
 File                              Contents
@@ -33,14 +28,13 @@ File                              Contents
 ``manifest.txt``                  Commit of the build and SHA-256 of every file above.
 ================================  ==========================================================
 
-``make signoff`` builds the same views before it runs sign-off. The abstract and
-the two timing models are released in ``views/``. They equal byte for byte the
-views of the release 1.1 run (``runs/release_1_1.rst``), and were first committed
-from the build of trial E (``runs/trial_1_1.rst``), which that run repeated.
-Release 1.0's views are those of its commit, ``c339685``. Each file's first line
-says that ``make handoff`` generated it. Sign-off's ``rebuilt`` check compares
-those copies with the ones just built. The GDS, the netlists and the SPEF are
-built and never committed.
+``make signoff`` builds the same views before it runs sign-off. Release 1.3's
+abstract and two timing models are committed in ``views/``, and sign-off's
+``rebuilt`` check compares them with the ones just built. Each file's first line
+says that ``make handoff`` generated it. The GDS, the netlists and the SPEF are
+built and never committed. Earlier releases keep their views at their own
+commits: release 1.0 at ``c339685``, release 1.1 at ``6ab37a1`` and release 1.2
+(ECO 1) at ``3592bfa``.
 
 The timing read-back reads the netlist without physical cells, the SPEF and the
 written SDC of one mode in OpenSTA's own binary with the SS libraries. It fails
@@ -118,8 +112,9 @@ Test
 
 ``scan_en`` is 0 in functional mode. In shift mode both clocks run at 10 ns, every
 clock gate is open, and the twelve chains run from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 9 are core_clk flops, chains 10 and 11 the bus flops. Each chain inverts
-at every stage, because the scan flops have only an inverted output. The chain lists
+Chains 0 to 9 are core_clk flops, chains 10 and 11 the bus flops. The core chains
+also hold the 68 spare flops, whose D is tied low. Each chain inverts at every
+stage, because the scan flops have only an inverted output. The chain lists
 are in ``build/flow/reports/scan_chains.txt`` after the stitch stage.
 
 Clock insertion
@@ -154,19 +149,39 @@ so both figures are estimates.
 Engineering changes
 -------------------
 
-A change after release is made as an ECO on the released database, so that
-the rest of the layout stays as it was signed off. Release 1.2 (ECO 1) adds 22
-cells inside the metric lanes and moves, removes or resizes none of release
-1.1's. Ports, pins, outline, obstructions and clock trees are unchanged, so a
-floorplan built with release 1.1 takes release 1.2 as it is, with its own
-timing models, netlist, SPEF and GDS.
+Release 1.3 is a new implementation of the block from its RTL, with ECO 1's
+zero-rate term in the lanes. Its outline, pins, clocks, modes, limits,
+latency and throughput are those of releases 1.1 and 1.2, so a floorplan built
+with either takes release 1.3 as it is, with its own timing models, netlist,
+SPEF and GDS. Its base layers are new. Release 1.2 was release 1.1's routed
+database with 22 cells added by ECO 1.
 
-``make backend handoff`` builds release 1.1 alone. ``make eco1 eco1-handoff``
-builds release 1.1's database and then release 1.2 on it, and ``make
-signoff`` runs sign-off and our own checks on both. A later ECO follows the
-same form: its RTL and test changes as patches in ``eco/`` on a copy, a script
-that edits the last release's final database, and a sign-off configuration of
-its own whose frozen table names that database.
+Release 1.3 carries 68 clusters of spare cells for later metal-only ECOs, spread
+so that every logic cell lies within 20 um of a complete cluster (``plan.rst``,
+Spare cells). The spare gates have their inputs tied low and their outputs open,
+and the spare flops sit on the core clock tree and the core scan chains, so they
+draw leakage and some clock power but change no function. The spare record
+(``runs/spare_cells.tsv``) lists every spare with its cluster, cell, place and tie
+net.
+
+A later change to release 1.3 is made as a metal-only ECO on its final database.
+The edit takes its gates from the spare record, moves their inputs from the tie
+net to the logic, connects their outputs, and writes the list of nets that it
+changed. Only those nets lose their wires and are routed again among the kept
+ones. The ECO adds no repair cell and removes no fill, and a sign-off
+configuration of its own judges it with the base layers of release 1.3's final
+database frozen. Only the block's metal and via layers change, and the SoC takes
+the ECO's views in place of release 1.3's. The scripts in ``eco/``, which ECO 1
+used, stay as the start of that flow, and ``eco/README.rst`` gives what they do
+and what a metal-only ECO must change in them.
+
+``make backend handoff`` builds release 1.3 and its views, and ``make signoff``
+signs it off and runs our own checks on the routed design, the spare record
+(``make spare-record``) among them. ``make placed-spares`` checks the spares of the
+placed database, and ``make spare-record-probe`` shows that those checks fail on
+damaged spares and on a tighter distance limit. Releases 1.1 and 1.2 are built
+from their commits (``6ab37a1`` and ``3592bfa``), where ``make signoff`` builds
+release 1.1 and, at ``3592bfa``, ECO 1 on it.
 
 Not checked
 -----------

@@ -125,9 +125,9 @@ configuration packet behind the request never reaches a sweep in flight.
 
 From release 1.2 a user is eligible only when its rate is non-zero, so a user
 with ``se_index`` 0, or any user in a sweep with ``prb`` 0, is left out of the list.
-The lane ANDs ``|capture_se_index`` and ``|sweep_prb`` into the eligibility
-register's input. This change was made as an ECO on release 1.1's routed database
-(see Flow).
+The lane ANDs ``rate_nonzero = (|capture_se_index) & (|sweep_prb)`` into the input
+of the eligibility register (``stage1_eligible``). Release 1.2 made this change as
+an ECO on release 1.1's routed database, and release 1.3 has it in the RTL.
 
 The sort key is ``{M, ~user}``, 22 bits. Ties go to the lower user ID and no two
 keys are equal, so the order is total and the list is unique.
@@ -251,9 +251,18 @@ The core is a 1.3:1 rectangle, wider than tall, sized for 54% utilization at the
 floorplan with the macros counted. The SRAMs take
 4 x 16.72 x 84.0 + 4 x 8.36 x 42.0 = 7,022 um2. With the planned 6,000 um2 of cells
 that is a core of 24,100 um2, near 177 by 136 um. The flow derives the outline again
-from the synthesized area (scan flops counted). The first synthesis gave 8,661 um2 of
-cells, so the core is 194.5 by 149.6 um (29,087 um2) and the die 198.8 by 153.9 um,
-with the SRAM band 84 um tall and 163 um wide and the lane channels 15.7 um.
+from the synthesized area (scan flops counted). Release 1.1's netlist gave 8,660.8 um2
+of cells, so its core is 194.454 by 149.580 um (29,087 um2) and the die 198.774 by
+153.900 um, with the SRAM band 84 um tall and 163 um wide and the lane channels 15.7 um.
+
+That outline is frozen. The SoC floorplan holds the block at release 1.1's size, and
+release 1.3 keeps its outline, pins, clocks and modes. The folded RTL synthesizes to
+7,922 um2 of cells against release 1.1's 8,019 um2 (8,563.8 against 8,660.8 um2 with
+scan flops), and the rule above would shrink the core to 193.752 by 149.040 um.
+``CORE_SIZE`` in ``flow/flow.mk`` therefore sets release 1.1's core, and the
+floorplan report gives the size computed from the cells beside it. Release 1.3
+comes to 53.59% at the floorplan, before the spare cells, which add 162.6 um2
+(about 0.6 points).
 
 The plan follows the data flow. BSRs and grants enter on the north edge, the SRAMs
 stand on the south edge with the lanes between their pins, and the ranked list leaves
@@ -288,6 +297,129 @@ at the top of the band. Our three streams, core_clk, core_rst_n and the scan por
 take the north edge above the units that use them: about 230 pins over 177 um.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
+
+Spare cells
+-----------
+
+Release 1.3 is the base for later metal-only ECOs. Such a change can rewire cells
+and lengthen wires, but it cannot add or move a cell, so the gates a fix needs must
+already stand near the logic it touches. The flow places 68 clusters of spare cells
+over the standard-cell area, with the SRAMs and their halos aside, so that every
+logic cell lies within 20 um (Manhattan, cell centre to cluster centre) of a
+complete cluster.
+
+=================  ========  ===========================================================
+Area               Clusters  Points
+=================  ========  ===========================================================
+lane channels      16        four on each channel's centre line, 21 um apart
+user-bank pairs    4         two above each abutting pair, on the seam
+north band         40        a 10 x 4 grid, 19.4 by 15.9 um
+bus fences         8         four on each fence's centre line, members of the fence
+=================  ========  ===========================================================
+
+The channel pitch is ``SPARE_CHANNEL_PITCH`` (20 um) fitted to the 84 um band, and
+the north grid ``SPARE_NORTH_PITCH`` (19.5 by 17 um) fitted to whole columns and
+rows. A square 20 um grid misses the distance rule (``design_review.rst``,
+row 27). The bus columns were first planned with two or three spare repeaters each,
+since their fences hold only bus flops and repeaters. The placed database shows
+about 2,000 lane and repair cells inside the column areas but outside the fence
+groups, as release 1.1's final database does, and with repeaters alone the worst
+distance was 49.3 um. Each fence therefore holds four full clusters.
+
+A cluster holds 22 spares and one tie cell:
+
+=================================  ===========
+Cells                              Per cluster
+=================================  ===========
+``INVx2``, ``BUFx2``               2, 1
+``NAND2x1``, ``AND2x2``            3, 3
+``NOR2x1``, ``OR2x2``              3, 3
+``AND4x1``, ``OR4x1``              1, 1
+``AOI21x1``, ``OAI21x1``           1, 1
+``AOI22x1``, ``XOR2x2``            1, 1
+``SDFHx1`` (scan flop)             1
+``TIELOx1`` (tie cell)             1
+=================================  ===========
+
+Every spare is LVT, the design's own threshold voltage, because a metal-only change
+cannot swap an implant. A cluster takes 2.39 um2, and the 68 clusters hold 1,496
+spares and 68 tie cells. The cells are named ``spare_<cluster>_<kind>_<index>``
+(``spare_c12_NAND2x1_0``), and the tie cell ``spare_<cluster>_tie`` drives the net
+``spare_<cluster>_lo``.
+
+Each spare gate is dont_touch, so repair neither sizes nor removes it. All its
+inputs sit on its cluster's tie net and its output is open. The spare flop is a
+full member of the design. Its D is on the tie net, its CLK on the ``core_clk``
+port net before the clock tree is built, so it becomes a leaf of the free-running
+tree near its cluster, and its SE on ``scan_en``. Stitching puts its SI and QN in
+one of the ten core chains. A flop with a tied clock would be an unclocked
+register, which sign-off's constrained check and the early check fail, and a flop
+on no chain fails our chain checks (``design_review.rst``, row 23).
+
+The spares come from their own stage, ``3_2_spares`` (``flow/scripts/spares.py``),
+after cloning (``3_2_clone``) and before stitching (``3_3_stitch``). No spare is
+then a clone's load, the spare flops join the chains, and detailed placement
+legalizes every spare among the logic. The stage puts each cluster in a block three
+rows tall at its point, and at placement the widest cluster reaches 2.95 um from
+its centre to its farthest cell. Note that ``global_connect`` skips dont_touch cells
+(ODB-0383), so the stage connects the supplies before it sets dont_touch.
+
+``scripts/spare_record.py`` reads a placed or routed database and writes the spare
+record, one line a spare with its cluster, name, cell, kind, place and tie net,
+and each cluster's centre and spread. It fails unless every cluster holds the full
+mix with its gates dont_touch, their inputs on the cluster's own tie net and their
+outputs open, every spare flop has its D on the tie net, its clock from
+``core_clk`` through buffers alone, its SE on ``scan_en`` and its place on a chain,
+and every logic cell (taps, fill, macros and spares aside) lies within the 20 um
+limit (``SPARE_MAX_DISTANCE``). ``make placed-spares`` runs it on the placed
+database and ``make spare-record`` on the final one, as one of the routed checks of
+``make signoff``. The final database's record is committed as
+``runs/spare_cells.tsv``, and the next ECO takes its spares from it.
+``make spare-record-probe`` damages a copy of the placed database (one gate
+removed, a gate's output and a flop's D on a neighbour's tie net) and lowers the
+limit to 15 um, and the script must fail on both.
+
+===========================================  ==========================================
+Spare record                                 At placement
+===========================================  ==========================================
+complete clusters                            68 of 68
+spare cells, tie cells                       1,496, 68
+logic cells                                  69,409
+worst distance to a complete cluster         17.85 um (``_096781_`` at 131.73, 65.20 um)
+widest cluster, centre to farthest cell      2.95 um
+===========================================  ==========================================
+
+Sign-off's equivalence, structure and crossings checks passed on the placed
+database with the spares in place.
+
+Example: ECO 1 on one cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1's term shows what a cluster can do. Suppose release 1.3 had been built
+without it. The flops of ``capture_se_index`` and ``sweep_prb`` have only QN, so
+with ``s0`` to ``s3`` the QN outputs of ``capture_se_index`` and ``p0`` to ``p8``
+those of ``sweep_prb``, ten spares of one cluster near the lane rebuild the input of
+``stage1_eligible``. ``low`` is the cluster's own tie net.
+
+===========  ===================================  =====================================
+Spare        Inputs                               Output
+===========  ===================================  =====================================
+``AND4x1``   s0, s1, s2, s3                       z_se (``se_index`` is 0)
+``AND2x2``   p0, p1                               a1
+``AND2x2``   p2, p3                               a2
+``AND2x2``   p4, p5                               a3
+``NAND2x1``  a1, a2                               n1
+``NAND2x1``  a3, p8                               n2
+``NAND2x1``  p6, p7                               n3
+``OR4x1``    n1, n2, n3, low                      prb_nz (``prb`` is not 0)
+``OAI21x1``  A1 = prb_nz, A2 = low, B = eligible  w
+``NOR2x1``   z_se, w                              new eligible, to ``stage1_eligible``
+===========  ===================================  =====================================
+
+The last two gates give ``~z_se & prb_nz & eligible``, the old eligibility with the
+rate term. The mapping was checked against ``eligible & rate_nonzero`` over all
+2^14 combinations of its inputs. The cluster's other twelve spares stay free for
+another fix.
 
 Power grid
 ----------
@@ -334,23 +466,24 @@ Scan
 ----
 
 Every flop is a scan flop (SDFH, which has only QN, so the chains invert). The
-twelve chains never mix clock domains. Ten carry core flops and two the bus (528
-each), split from the synthesized counts so that the longest chain is as short as
-possible, and stitched by location after cloning. Within a chain the flops of one
-clock gate follow each other, because a shift path between two gated branches needs
-hold buffers for their skew. No chain ends on a synchronizer's first stage. A shift
-path from one flop's QN to the next flop's SI on the same leaf has 15 to 20 ps of
-hold slack at FF, so hold repair's margin decides whether it takes a hold cell
-(``runs/hold_repair.rst``).
+twelve chains never mix clock domains. Ten carry core flops, the 68 spare flops
+among them, and two the bus (528 each), split from the flop counts so that the
+longest chain is as short as possible, and stitched by location after cloning and
+the spare cells. At placement the chains hold 8,298 flops, 724 or 725 on each core
+chain. Within a chain the flops of one clock gate follow each other, because a
+shift path between two gated branches needs hold buffers for their skew. No chain
+ends on a synchronizer's first stage. A shift path from one flop's QN to the next
+flop's SI on the same leaf has 15 to 20 ps of hold slack at FF, so hold repair's
+margin decides whether it takes a hold cell (``runs/hold_repair.rst``).
 
 Flow
 ----
 
 The flow is our own OpenROAD Tcl stages under make, with Python on OpenDB for
-floorplan, pins, macros, scan and cloning: synthesis (Yosys with read_slang),
-floorplan and pins, power grid, scan swap, global placement, register cloning, scan
-stitch, detailed placement, clock trees, timing repair, routing, ECO, fill, GDS and
-hand-off views. Each stage saves a database.
+floorplan, pins, macros, scan, cloning and spares: synthesis (Yosys with
+read_slang), floorplan and pins, power grid, scan swap, global placement, register
+cloning, spare cells, scan stitch, detailed placement, clock trees, timing repair,
+routing, ECO, fill, GDS and hand-off views. Each stage saves a database.
 
 Timing repair after the tree keeps margins for what routing takes: 75 ps of setup,
 10 ps of hold, and 20% of slew and capacitance against a slew limit of 313.6 ps,
@@ -373,23 +506,29 @@ arrivals that the repair timed on placement parasitics.
 LVT comes first (flops and clock buffers), SLVT only where a path needs it and on
 at most 28% of cells, and RVT where slack allows, for leakage.
 
-A functional change after release is made as an ECO on the released database,
-while the released RTL, flow scripts, model, bench and cases stay as they are, so
-that make still builds that release. ECO 1 (release 1.2, ``eco/``) shows the
-steps. The RTL, model and case changes are patches that ``make eco-src`` applies
-to a copy under ``build/eco/src``, and the patched RTL is synthesized with the
-release flow's settings, since sign-off proves the ECO's database against that
-netlist. A Python script on OpenDB then takes the fillers out of release 1.1's
-final database, records every cell's place, and adds the new logic in front of
-the registers it feeds, found by name. The new cells are legalized with every
-start cell locked, and their nets are buffered where Steiner estimates ask for it,
-with any start cell that drives such a net held, so that it gets a buffer rather
-than a larger size, which would move it. Only the nets that gained or lost a pin
-lose their wires and are routed again among the kept ones. The release flow's
-slew and hold rounds follow in the same form, then its own fill, final views,
-GDS and hand-off. Every step checks that each start cell is where it was. The
-ECO has its own sign-off configuration (``signoff/uls_rank_eco1.toml``) with the
-same limits and a frozen table against release 1.1's final database.
+Release 1.2 was made as an ECO on release 1.1's routed database, with release
+1.1's RTL, flow scripts, model, bench and cases left as they were. New cells went in
+front of the eligibility registers, were legalized with every start cell locked,
+and only the nets that gained or lost a pin were routed again (``runs/eco1.rst``,
+commit ``3592bfa``). Release 1.3 folds that change into the RTL, model and cases,
+and the release flow builds it whole.
+
+A functional change after release 1.3 is a metal-only ECO on its final database.
+It rewires spares taken from the spare record and routes only the nets that its
+edit lists, among the kept wires. It adds no repair cell, removes no fill, and is
+signed off with release 1.3's base layers frozen (``integration.rst``, Engineering
+changes, and ``eco/README.rst``). Such a change can lengthen a wire but cannot move
+a cell, so release 1.3 keeps at least 25 ps of setup slack at SS, a goal of its
+sign-off configuration. Hold stays at or above 0 at SS, TT and FF in both modes,
+with the 8 ps hold uncertainty as its margin. We set no higher hold floor, because
+raising the placed repair margin from 10 to 14 ps would cost about 1,500 to 2,000
+delay cells.
+
+The slew stage and the ECO scripts share one changed-net route
+(``flow/route_procs.tcl``). When the router stops on a pin without an access point
+(DRT-1231), that pin's net loses its wires and the route runs again. The router
+names the pin with the database's escapes, which the retry keeps. The slew stage
+of releases 1.1 and 1.2 stripped them and could never find such a pin.
 
 Verification
 ------------
@@ -404,8 +543,8 @@ The bench was written from the specification alone. Its runs are listed in
 Our own scripts cover what the sign-off command does not measure: utilization and the
 floorplan rules, the SLVT share, the stage report (each stage's worst routed path at
 least 55% of the period), the fanout report (at most 24 loads on any register in the
-lanes, sorter and merge), a scan shift simulation through every chain, and a
-four-state reset simulation.
+lanes, sorter and merge), a scan shift simulation through every chain, a
+four-state reset simulation, and the spare record's checks.
 
 RTL freeze
 ----------

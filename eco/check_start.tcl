@@ -1,4 +1,4 @@
-# Release 1.1's cells in the ECO's final database, filled
+# The start database's cells in the ECO's final database, filled
 
 read_db $::env(INPUT_DB)
 source eco/start_cells.tcl

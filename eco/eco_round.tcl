@@ -1,5 +1,5 @@
 # Slew and hold round of the ECO on its routed result, as the release flow's
-# slew stage (flow/route_slew.tcl) makes one, with release 1.1's cells held:
+# slew stage (flow/route_slew.tcl) makes one, with the start database's cells held:
 # they are dont_touch while repair runs, so a slow start driver gets a buffer
 # and never a larger cell, and they are locked by name around legalization.
 

@@ -1,4 +1,4 @@
-# First route of the ECO's new cells among release 1.1's kept wires
+# First route of the ECO's new cells among the start database's kept wires
 
 read_db $::env(INPUT_DB)
 source flow/session.tcl

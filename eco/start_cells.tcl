@@ -1,4 +1,4 @@
-# Release 1.1's cells in the ECO: held in place by name, and checked after each step
+# The start database's cells in an ECO: held in place by name, and checked after each step
 
 # Wire removal and the changed-net route, shared with the flow's slew stage
 source flow/route_procs.tcl

@@ -9,9 +9,10 @@ module metric_lane_tb;
   localparam logic [63:0] LOG_FRACTION = {4'd15, 4'd14, 4'd13, 4'd12, 4'd12, 4'd11, 4'd10, 4'd9,
                                           4'd8, 4'd7, 4'd6, 4'd5, 4'd3, 4'd2, 4'd1, 4'd0};
 
-  // A sweep's parameters are {group, prb, weights, bias}, an expected key is {due, key, first, last}
+  // A sweep's parameters are {group, prb, weights, bias}, an expected key is
+  // {se_index zero, prb zero, due, key, first, last}
   typedef logic [92:0] sweep_t;
-  typedef logic [55:0] expected_t;
+  typedef logic [57:0] expected_t;
 
   function automatic sweep_t make_sweep(input logic [7:0] group, input logic [8:0] prb,
                                         input logic [63:0] weights, input logic [11:0] bias);
@@ -137,11 +138,11 @@ module metric_lane_tb;
       end
     end
     weights = sweep_weights(sweep);
-    if (!record[30] || record[29:22] != sweep_group(sweep) || queue_sum == 0) begin
+    link = int'(SE_PAYLOAD[8*record[21:18] +: 8]) * int'(sweep_prb(sweep));
+    rate = (link < 256 * queue_sum) ? link : 256 * queue_sum;
+    if (!record[30] || record[29:22] != sweep_group(sweep) || queue_sum == 0 || rate == 0) begin
       metric = 0;
     end else begin
-      link = int'(SE_PAYLOAD[8*record[21:18] +: 8]) * int'(sweep_prb(sweep));
-      rate = (link < 256 * queue_sum) ? link : 256 * queue_sum;
       difference = reference_log(rate) - reference_log(int'(record[17:0]))
                    + int'(weights[8*lcg +: 8]) + int'(sweep_bias(sweep));
       metric = (difference < 1) ? 1 : (difference > 4095) ? 4095 : difference;
@@ -254,6 +255,8 @@ module metric_lane_tb;
   int        metric_low = 0;
   int        metric_high = 0;
   int        metric_between = 0;
+  int        zero_se_rows = 0;
+  int        zero_prb_rows = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -284,6 +287,8 @@ module metric_lane_tb;
           default:  metric_between++;
         endcase
         checked++;
+        zero_se_rows += int'(head[57]);
+        zero_prb_rows += int'(head[56]);
         void'(expected.pop_front());
       end
     end else if (key_valid !== 1'b0 || key_first !== 1'b0 || key_last !== 1'b0) begin
@@ -333,6 +338,7 @@ module metric_lane_tb;
   task automatic read_row(input logic [127:0] queue, input logic [31:0] record, input logic [9:0] user,
                           input logic first, input logic last);
     expected_t entry;
+    logic      candidate;
     @(negedge clk);
     param_load = 1'b0;
     read_valid = 1'b1;
@@ -341,7 +347,10 @@ module metric_lane_tb;
     read_user = user;
     queue_row = queue;
     user_row = record;
-    entry = {32'(cycle + LATENCY), reference_key(queue, record, user, active_sweep), first, last};
+    // Rows that only the rate term leaves out
+    candidate = record[30] && record[29:22] == sweep_group(active_sweep) && queue != '0;
+    entry = {candidate && record[21:18] == 4'd0, candidate && sweep_prb(active_sweep) == 9'd0,
+             32'(cycle + LATENCY), reference_key(queue, record, user, active_sweep), first, last};
     if (!rst) begin
       expected.push_back(entry);
     end
@@ -375,32 +384,36 @@ module metric_lane_tb;
     load_sweep(sweep);
     read_row({8{16'hFFFF}}, make_record(18'd0, 4'd15, 8'd5, 1'b1), 10'd0, 1'b1, 1'b0);
     read_row({8{16'hFFFF}}, make_record(18'd262143, 4'd15, 8'd5, 1'b1), 10'd1023, 1'b0, 1'b0);
+    read_row({8{16'hFFFF}}, make_record(18'd0, 4'd0, 8'd5, 1'b1), 10'd6, 1'b0, 1'b0);
     read_row('0, make_record(18'd0, 4'd15, 8'd5, 1'b1), 10'd2, 1'b0, 1'b0);
     read_row({8{16'hFFFF}}, make_record(18'd0, 4'd15, 8'd5, 1'b0), 10'd3, 1'b0, 1'b0);
     read_row({8{16'hFFFF}}, make_record(18'd0, 4'd15, 8'd6, 1'b1), 10'd4, 1'b0, 1'b0);
     read_row({8{16'hFFFF}}, make_record(18'd0, 4'd15, 8'd4, 1'b1), 10'd5, 1'b0, 1'b1);
     drain();
 
-    // Bottom corner: no rate, largest average
-    sweep = make_sweep(8'd0, 9'd0, 64'd0, 12'd0);
-    load_sweep(sweep);
-    for (int se = 0; se < 16; se++) begin
-      read_row({8{16'hFFFF}}, make_record(18'd262143, 4'(se), 8'd0, 1'b1), 10'(se), se == 0, 1'b0);
+    // Bottom corner: no rate or the smallest rates, largest average
+    for (int prb = 0; prb < 2; prb++) begin
+      sweep = make_sweep(8'd0, 9'(prb), 64'd0, 12'd0);
+      load_sweep(sweep);
+      for (int se = 0; se < 16; se++) begin
+        read_row({8{16'hFFFF}}, make_record(18'd262143, 4'(se), 8'd0, 1'b1), 10'(se), se == 0, 1'b0);
+      end
+      read_row(one_estimate(7, 16'd1), make_record(18'd1, 4'd0, 8'd0, 1'b1), 10'd100, 1'b0, 1'b0);
+      read_row(one_estimate(7, 16'd1), make_record(18'd1, 4'd1, 8'd0, 1'b1), 10'd101, 1'b0, 1'b1);
     end
-    read_row(one_estimate(7, 16'd1), make_record(18'd1, 4'd0, 8'd0, 1'b1), 10'd100, 1'b0, 1'b1);
     drain();
 
-    // Clamp edges: rate 0 and average 1 give D = weight + bias
+    // Clamp edges: rate 6 and average 6 give D = weight + bias
     for (int bias = 0; bias < 4; bias++) begin
-      sweep = make_sweep(8'd9, 9'd0, 64'h0706050403020100, 12'(bias));
+      sweep = make_sweep(8'd9, 9'd1, 64'h0706050403020100, 12'(bias));
       load_sweep(sweep);
       for (int lcg = 0; lcg < 8; lcg++) begin
-        read_row(one_estimate(lcg, 16'd7), make_record(18'd1, 4'd9, 8'd9, 1'b1), 10'(lcg), lcg == 0, lcg == 7);
+        read_row(one_estimate(lcg, 16'd7), make_record(18'd6, 4'd1, 8'd9, 1'b1), 10'(lcg), lcg == 0, lcg == 7);
       end
-      sweep = make_sweep(8'd9, 9'd0, 64'h0706050403020100, 12'(4095 - bias));
+      sweep = make_sweep(8'd9, 9'd1, 64'h0706050403020100, 12'(4095 - bias));
       load_sweep(sweep);
       for (int lcg = 0; lcg < 8; lcg++) begin
-        read_row(one_estimate(lcg, 16'd7), make_record(18'd1, 4'd9, 8'd9, 1'b1), 10'(lcg), lcg == 0, lcg == 7);
+        read_row(one_estimate(lcg, 16'd7), make_record(18'd6, 4'd1, 8'd9, 1'b1), 10'(lcg), lcg == 0, lcg == 7);
       end
     end
     drain();
@@ -552,9 +565,15 @@ module metric_lane_tb;
       errors++;
       $display("FAIL: a metric class was never seen");
     end
+    if (zero_se_rows == 0 || zero_prb_rows == 0) begin
+      errors++;
+      $display("FAIL: a zero-rate case was never checked");
+    end
     $display("log2_unit: %0d inputs checked, %0d wrong", 1 << 18, log_errors);
     $display("metric_lane: %0d keys checked (%0d random rows); M = 0: %0d, M = 1: %0d, M = 4095: %0d, other: %0d",
              checked, random_rows, metric_zero, metric_low, metric_high, metric_between);
+    $display("metric_lane: zero rate checked on %0d rows with se_index 0 and %0d rows with prb 0",
+             zero_se_rows, zero_prb_rows);
     if (errors == 0 && checked > RANDOM_ROWS) begin
       $display("PASS metric_lane");
     end else begin

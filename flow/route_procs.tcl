@@ -15,13 +15,20 @@ proc destroy_wires {nets} {
 
 # A pin left without an access point (DRT-1231) stops the router, on a net
 # beside the change: that net loses its wires too and the route runs again.
-# The router prints the pin with the database's own escapes.
+# The error itself says only DRT-1231, so the pin comes from the router's log
+# lines, which the tee keeps; they give it with the database's own escapes.
 proc route_changed_nets {stage report attempts} {
   set block [ord::get_db_block]
   set attempt 1
-  while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-      -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]} {
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+      -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error "$stage route attempt $attempt: $message"
     }
     set iterm [$block findITerm $pin]

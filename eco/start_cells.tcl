@@ -87,14 +87,6 @@ proc new_cell_nets {cells} {
 
 # Every pin of these nets is connected again, which marks each net for the
 # incremental global route
-proc mark_for_routing {nets} {
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
 
 # The incremental global route can leave a net that another session created
 # without guides, and the detailed router then leaves it open. Such a net is

@@ -45,19 +45,6 @@ proc route_changed_nets {stage report attempts} {
   return [drt::detailed_route_num_drvs]
 }
 
-# Nets named in a detailed-route violation report
-proc violation_nets {path} {
-  set names [dict create]
-  set file [open $path]
-  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {![string match net:* $name]} {
-      dict set names $name 1
-    }
-  }
-  close $file
-  return [dict keys $names]
-}
-
 proc mark_for_routing {nets} {
   foreach net $nets {
     foreach iterm [$net getITerms] {
@@ -67,33 +54,27 @@ proc mark_for_routing {nets} {
   }
 }
 
-# The router can leave shorts between a changed net and a kept wire that its
-# guides hold it to. Every net of the violations then loses its wires, the
-# incremental global route gives them new guides, and the route runs again.
+# The router can leave shorts between a changed net and a kept wire where the
+# M6 tracks over the SRAM band are full: the slew stage's first round stopped at
+# 45 shorts for 60 passes, and again after the nets of those shorts were given
+# new guides. Every signal net then loses its wires and keeps its guides, and
+# the whole design is routed again, as the first detailed route did it.
 proc route_until_clean {stage report attempts} {
   set block [ord::get_db_block]
   set violations [route_changed_nets $stage $report $attempts]
-  for {set round 1} {$violations > 0 && $round < $attempts} {incr round} {
-    set nets {}
-    foreach name [violation_nets $::env(REPORTS_DIR)/${stage}_drc.rpt] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    if {![llength $nets]} {
-      break
-    }
-    file copy -force $::env(REPORTS_DIR)/${stage}_drc.rpt $::env(REPORTS_DIR)/${stage}_drc_$round.rpt
-    puts $report "Route left $violations violations on [llength $nets] nets; they lose their wires and are\
-      routed again from new guides (round $round)"
-    flush $report
-    global_route -start_incremental
-    destroy_wires $nets
-    mark_for_routing $nets
-    global_route -end_incremental -resistance_aware \
-      -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion_$round.rpt
-    set violations [route_changed_nets $stage $report $attempts]
+  if {$violations == 0} {
+    return 0
   }
-  return $violations
+  file copy -force $::env(REPORTS_DIR)/${stage}_drc.rpt $::env(REPORTS_DIR)/${stage}_drc_incremental.rpt
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  set destroyed [destroy_wires $nets]
+  puts $report "Route left $violations violations among the kept wires; $destroyed nets lost their wires\
+    and the whole design is routed again on its guides"
+  flush $report
+  return [route_changed_nets $stage $report $attempts]
 }

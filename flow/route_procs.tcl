@@ -53,28 +53,3 @@ proc mark_for_routing {nets} {
     }
   }
 }
-
-# The router can leave shorts between a changed net and a kept wire where the
-# M6 tracks over the SRAM band are full: the slew stage's first round stopped at
-# 45 shorts for 60 passes, and again after the nets of those shorts were given
-# new guides. Every signal net then loses its wires and keeps its guides, and
-# the whole design is routed again, as the first detailed route did it.
-proc route_until_clean {stage report attempts} {
-  set block [ord::get_db_block]
-  set violations [route_changed_nets $stage $report $attempts]
-  if {$violations == 0} {
-    return 0
-  }
-  file copy -force $::env(REPORTS_DIR)/${stage}_drc.rpt $::env(REPORTS_DIR)/${stage}_drc_incremental.rpt
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  set destroyed [destroy_wires $nets]
-  puts $report "Route left $violations violations among the kept wires; $destroyed nets lost their wires\
-    and the whole design is routed again on its guides"
-  flush $report
-  return [route_changed_nets $stage $report $attempts]
-}

@@ -159,7 +159,7 @@ flush $report
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
-set violations [route_until_clean $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
+set violations [route_changed_nets $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
 puts $report "Router violations after the ECO route: $violations"
 close $report
 append_report $::env(REPORTS_DIR)/$stage.txt report_wire_length -detailed_route -summary

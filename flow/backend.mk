@@ -64,6 +64,7 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
 export GRT_SLEW_MARGIN := 20
 export GRT_CAP_MARGIN := 20
 export GRT_REPAIR_ROUNDS := 2
+export GRT_MAX_WIRE_LENGTH ?= 0
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
 $(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)

@@ -70,6 +70,13 @@ proc legalize_and_route {block masters} {
   estimate_parasitics -global_routing
 }
 
+# Long nets across the SRAM band come out of detailed routing far slower than
+# their global routes say, and buffers added after routing cannot find M6 tracks
+# over the band: those nets are split here, while every net is still routed
+set wire_limit {}
+if {$::env(GRT_MAX_WIRE_LENGTH) > 0} {
+  set wire_limit [list -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)]
+}
 set report [open $::env(REPORTS_DIR)/5_1_global_route.txt a]
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   set slew_pins [sta::max_slew_violation_count]
@@ -81,7 +88,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   set masters [cell_masters $block]
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) {*}$wire_limit
   legalize_and_route $block $masters
 }
 puts $report "After the design-rule rounds: [sta::max_slew_violation_count] slew and\

@@ -1,4 +1,4 @@
-"""Placement picture: macros in black, registers coloured by their unit, other cells grey.
+"""Placement picture: macros in black, cells coloured by their unit, spare cells magenta, other cells grey.
 
     openroad -python -exit scripts/layout_picture.py DATABASE.odb OUT.png
 """
@@ -31,6 +31,7 @@ units = [
 ]
 other = (120, 120, 120)
 macro_colour = (40, 40, 40)
+spare_colour = (230, 0, 200)
 
 
 def fill(box, colour):
@@ -44,6 +45,7 @@ def fill(box, colour):
             row[x] = colour
 
 
+spares = []
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -52,8 +54,15 @@ for inst in block.getInsts():
     if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.isFiller():
         continue
     name = inst.getName()
+    if name.startswith("spare_"):
+        spares.append(inst)
+        continue
     colour = next((c for prefix, c in units if name.startswith(prefix) or f"/{prefix}" in name), other)
     fill(inst.getBBox(), colour)
+
+# Spares on top
+for inst in spares:
+    fill(inst.getBBox(), spare_colour)
 
 # Outline
 for x in range(width):

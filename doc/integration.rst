@@ -28,9 +28,11 @@ File                              Contents
 ``manifest.txt``                  Commit of the build and SHA-256 of every file above.
 ================================  ==========================================================
 
-``make signoff`` builds the same views before it runs sign-off. Release 1.3's
-abstract and two timing models are committed in ``views/``, and sign-off's
-``rebuilt`` check compares them with the ones just built. Each file's first line
+``make signoff`` builds the same views before it runs sign-off, and sign-off's
+``rebuilt`` check compares them with the ones committed in ``views/``. Release
+1.3 has no views yet, since its flow does not reach a final database
+(``runs/release_1_3.rst``), so ``views/`` still holds release 1.1's and the
+check will fail until release 1.3's are committed. Each file's first line
 says that ``make handoff`` generated it. The GDS, the netlists and the SPEF are
 built and never committed. Earlier releases keep their views at their own
 commits: release 1.0 at ``c339685``, release 1.1 at ``6ab37a1`` and release 1.2
@@ -161,8 +163,9 @@ so that every logic cell lies within 20 um of a complete cluster (``plan.rst``,
 Spare cells). The spare gates have their inputs tied low and their outputs open,
 and the spare flops sit on the core clock tree and the core scan chains, so they
 draw leakage and some clock power but change no function. The spare record
-(``runs/spare_cells.tsv``) lists every spare with its cluster, cell, place and tie
-net.
+(``runs/spare_cells.tsv``, written by ``make spare-record`` from the final
+database and committed with release 1.3's views) lists every spare with its
+cluster, cell, place and tie net.
 
 A later change to release 1.3 is made as a metal-only ECO on its final database.
 The edit takes its gates from the spare record, moves their inputs from the tie

@@ -373,8 +373,10 @@ outputs open, every spare flop has its D on the tie net, its clock from
 and every logic cell (taps, fill, macros and spares aside) lies within the 20 um
 limit (``SPARE_MAX_DISTANCE``). ``make placed-spares`` runs it on the placed
 database and ``make spare-record`` on the final one, as one of the routed checks of
-``make signoff``. The final database's record is committed as
-``runs/spare_cells.tsv``, and the next ECO takes its spares from it.
+``make signoff``. The final database's record is to be committed as
+``runs/spare_cells.tsv`` with release 1.3's views, and the next ECO takes its
+spares from it. Release 1.3's flow does not reach a final database yet, so the
+figures below are those of the placed database.
 ``make spare-record-probe`` damages a copy of the placed database (one gate
 removed, a gate's output and a flop's D on a neighbour's tie net) and lowers the
 limit to 15 um, and the script must fail on both.

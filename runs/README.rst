@@ -207,7 +207,18 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 75,155 cells (22 added, 0 removed, resized or moved), 9,482.0 um2, 57.21%; 49.83 mW; ECO stage 1,355 s
 
+   * - `release_1_3`_ (release 1.3, not signed off)
+     - ``4d070e9`` in this checkout; the slew stage's route at ``291e5cc`` to ``6165def``
+     - routed and swapped (``5_4_swap``); the slew stage's first round stops on 45 M6 shorts in four tries
+     - +35.0 / +134.8 after the swaps (-21.4 routed before them), flow's report
+     - 0
+     - +13.4 SS, -12.8 FF (one scan input, for the slew stage)
+     - 0 at global route; detailed route 0 violations in 7 passes; slew stage 45 shorts
+     - not reached
+     - 76,716 cells with 1,496 spares and 68 tie cells, 58% utilization at the route
+
 .. _eco1: eco1.rst
+.. _release_1_3: release_1_3.rst
 .. _eco_cases: eco_cases.rst
 .. _release_1_1: release_1_1.rst
 .. _trial_1_1: trial_1_1.rst

@@ -8,185 +8,55 @@ four metric lanes, a bitonic sorter and a top-16 merge, and applies grant messag
 to queues and averages. A 528-bit transport bus of another block passes through on
 its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
-![Routed layout from release 1.1's GDS (release 1.2 adds 22 cells and reroutes 78 nets, which do not stand out at this scale): metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
+![Routed layout from release 1.1's GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
+
+![Release 1.3's placed database: the SRAMs in black, cells coloured by unit (lanes blue, sorter orange, merge red, grant update green, BSR decoder purple, bus stages yellow), the 68 spare clusters in magenta](doc/images/placed.png)
 
 ## Status
 
-Release 1.2 is **signed off**. It is release 1.1 with one functional change made
-as an ECO on release 1.1's routed database: a user with a zero rate
-(`se_index` 0, or a sweep's `prb` 0) is not eligible for the sweep's list
-(`doc/interface.rst`, Sweeps). One `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of `e10ab2a` with an empty build folder rebuilt release 1.1 and
-applied the ECO, and sign-off ended SIGNOFF PASS on both configurations
-(`signoff/uls_rank.toml`, release 1.1; `signoff/uls_rank_eco1.toml`, release
-1.2); its last step, `make eco1-routed-checks`, failed on two faults of its own
-make rules, which `3592bfa` fixed. `make signoff SIGNOFF_FLAGS=--record` again
-in the same clone at `3592bfa` rebuilt nothing of either flow and passed whole,
-and `signoff run signoff/uls_rank_eco1.toml --release` on that build ended
-SIGNOFF PASS (Release 1.2 below, `runs/eco1.rst`).
+Release 1.3 is **not signed off**. It is the next base-layer implementation:
+release 1.2's function (a user with a zero rate is not eligible for a sweep's
+list, `doc/interface.rst`, Sweeps) is now in the RTL, 68 clusters of spare cells
+stand ready for metal-only ECOs (`doc/plan.rst`, Spare cells), and the outline,
+pins, clocks, modes, locked limits, latency and throughput are release 1.2's.
+The flow runs to the routed, threshold-voltage-swapped database (`5_4_swap`,
+setup +35.0 ps at SS in the flow's report) and stops in the slew stage's first
+round, where the route of the new buffers' nets leaves 45 shorts on M6 over the
+SRAM band (`runs/release_1_3.rst`). There is no final database, GDS, hand-off
+view or sign-off run of release 1.3 yet, and `views/` still holds release 1.1's
+views. `signoff/pending` lists the miss.
 
-Release 1.1 (`6ab37a1`) stays signed off. The same `make signoff` rebuilds it
-(`make signoff-release` alone builds and signs off only release 1.1), and in
-the release 1.2 run its views equalled the committed ones in `views/` and its
-sign-off figures those of its own release run. Release 1.0 (`c339685`) stays
-buildable (Release 1.0 below).
+Release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`) stay signed off at their
+commits, and release 1.0 (`c339685`) buildable (the sections below).
 
-The table below gives release 1.2's figures, from the release 1.2 run of
-`e10ab2a` (Release 1.2 below) unless it names another source. Release 1.1's are
-in the Release 1.1 section. `signoff/pending` holds no row.
+What release 1.3 has passed so far, from this checkout's build at `4d070e9`
+(the figures of later commits' runs name them):
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| core_clk setup slack, func | 850 MHz, 0 ps | +35.1 ps SS, +221.7 ps TT, +259.6 ps FF | release 1.2, signoff slack |
-| fab_clk setup slack, func | 1.0 GHz, 0 ps | +155.4 ps SS | release 1.2, flow's final report |
-| Hold slack, func and shift | 0 ps | +11.0 ps SS, +6.2 ps TT, +1.5 ps FF | release 1.2, signoff slack |
-| Scan shift setup at 100 MHz | 0 ps | +5,445.4 ps SS | release 1.2, signoff slack |
-| Clock tree | slew 60 ps, port registers within 5% | 39.0 ps; port skew core_clk 24.5 ps SS, 17.5 TT, 13.6 FF against 58.8; fab_clk 10.9, 9.4, 8.3 against 50 | release 1.2, signoff clocks |
-| Slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF (worst slew 310.9 ps at SS against 320, worst load 17.6 fF against 23.04) | release 1.2, signoff electrical |
-| Routing | no overflow, no violation, no open | release 1.1's routing with 78 nets routed again by the ECO (0 violations in 6 passes); 0 opens in 76,485 signal nets; 677,745 um | release 1.2, signoff routing |
-| DRC, LVS | no marker, no mismatch | drc pass (0 markers beyond the stock rules, 64 of 320 windows); lvs pass | release 1.2, signoff |
-| Static IR drop | at most 3% per rail | VDD 1.78% (12.5 mV), VSS 1.72% (12.1 mV) | release 1.2, signoff ir |
-| Power, func workload | recorded | 49.83 mW (SRAMs 37.48 mW, of it 19.5 mW Liberty and 18.0 mW the limits' per-macro figure; all but the SRAMs 12.35 mW; leakage 1.1 mW) | release 1.2, signoff power |
-| Uncertainty, derates, port budgets | as specified | as specified in both modes | release 1.2, signoff sdc |
-| Sweep overhead (sweep_cycles - 1024/lanes) | at most 40 | 277 - 256 = 21 | release 1.2, signoff goals |
-| Last read to sorted batch | at most 18 cycles | 9 cycles | RTL localparams, unit benches |
-| Batch merge | within 4 cycles | 2 cycles | sorter unit bench |
-| SLVT share | at most 28% | 1.01% of 75,155 cells | release 1.2, `scripts/design_report.py` |
-| Outline | 1.3:1 at 54%, die 30,590 to 30,592 um2 | die 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.92% at the floorplan | release 1.2, signoff size and frozen; `scripts/check_floorplan.py` |
-| Utilization at the end | recorded | 57.21% (cells, taps and macros over the core) | release 1.2, `scripts/design_report.py` |
-| Pins | bus west and east in bit order, streams north | as specified | `scripts/check_floorplan.py` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clocks M4 to M7, grid on M1, M2, M5 to M9 | flow, signoff routing |
-| Stage floor | every stage at least 55% of the period | 1,011.6 to 1,056.7 ps routed (floor 646.8) | release 1.2, `scripts/stage_report.tcl` |
-| Register fanout | at most 24 loads | 24 at most | release 1.2, `scripts/fanout_report.py`; clones in `runs/clone_record.rst`, equal in both releases |
-| Reset | no control output unknown after reset | 3 of 3 four-state runs on the final netlist | release 1.2, `scripts/reset_sim.sh` |
-| Full scan | 12 chains, clock gating | 12 of 12 chains shift on the final database, 84 ICGs | release 1.2, `scripts/scan_sim.sh` |
-| Port-register skew, own measure | 5% of the period | core_clk 24.5 ps SS, 17.5 TT, 13.6 FF; fab_clk 10.9, 9.4, 8.3 (equal to sign-off's) | release 1.2, `scripts/port_skew_report.tcl` |
-| Worst slew, own measure | 98% of the limit at every corner | 310.9 ps SS (97.1%), 280.2 ps TT (87.6%), 278.8 ps FF (87.1%) | release 1.2, `scripts/slew_report.tcl` |
-| Cells | measured size, four lanes | release 1.1's 75,133 and 22 cells of the ECO: 75,155 (release 1.2's patched RTL synthesizes to 67,661 on its own, which serves only as the equivalence reference) | release 1.2, signoff size and frozen |
-| Bench, gate simulation | pass | 12 runs on release 1.2's cases, and `zero_rate` in coverage and mutants; gatesim 24 of 24 on both netlists | release 1.2, signoff bench and gatesim |
-| Mutants | 85% all, 70% control | 93.3%, control 100% | release 1.2, signoff mutants |
-| Coverage | 90% lines and branches | 99.77% lines, 99.79% branches | release 1.2, signoff coverage |
-| Abstract against GDS pins | every pin shape equal within 0.25 nm, every label on its pin | 1,288 signal and 2 supply pins: 1,320 shapes equal, 1,292 labels on their pins | release 1.2, `make eco1-handoff` (`flow/scripts/lef_pins.py`, `flow/scripts/gds_pins.py`) |
-| Hand-off timing read-back | final report's slack within 1% | func +35.1 / +9.7 ps, shift +5,443.4 / +16.1 ps setup / hold at SS, equal to the flow's final reports | release 1.2, `make eco1-handoff` (`flow/handoff.tcl`) |
+| Bench, coverage, mutants, fault | 12 runs pass; 90% lines and branches; 85% all, 70% control; `no_rate_term` caught | 16 of 16 items; 99.77% lines, 99.79% branches; 93.3%, control 100%; caught | `signoff run --only lock,design,bench,coverage,mutants,faults` |
+| Cases | the twelve locked folders | equal, and regenerated equal by `make cases-check` | `signoff lock`, CI |
+| Unit benches | pass on Verilator and Icarus | metric_lane (zero-rate rule checked on 785 and 776 rows with `se_index` 0), sorter, smoke pass | `make unit-test` |
+| Equivalence, structure, crossings, size | pass | pass on the placed database with the spares | `signoff run --only equiv,structure,crossings,size` on a copy of the configuration naming `3_4_place.odb` |
+| Outline | die 30,590 to 30,592 um2 | 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.59% at the floorplan | `CORE_SIZE`; `scripts/check_floorplan.py` |
+| Spare cells | every logic cell within 20 um of a complete cluster; 1.5 to 2% of cells | 68 of 68 clusters complete, 1,496 spares and 68 tie cells; worst 17.85 um on the placed and on the routed database (75,152 logic cells) | `make placed-spares`; `scripts/spare_record.py` on `5_3_eco.odb` |
+| Scan | 12 chains | 12 of 12 chains shift, 8,298 flops (68 spare flops on the ten core chains) | `make scan-sim` |
+| Placed checks, early sign-off | pass | pass | `make placed-check`, `make early` |
+| Setup at SS | at least +25 ps (configuration goal) | +71.6 ps after repair, -13.0 ps after global route, +35.0 ps after the swaps (flow's reports, not sign-off) | flow; no sign-off run |
+| Hold | at least 0 ps at SS, TT and FF | one endpoint at -12.8 ps at FF before the slew stage, which is where the flow mends it | flow; no sign-off run |
+| CI | pass | 748 s on `32fcacb` | `.ci/run` on a clean clone |
 
 ## Release 1.2
 
-Release 1.2 is commit `3592bfa`: release 1.1's database with ECO 1, which takes
-a user whose rate is zero out of a sweep's list (`doc/interface.rst`, Sweeps).
-Release 1.1's RTL, flow scripts, model, bench and cases are unchanged: the
-change lives in `eco/` as patches that `make eco-src` applies to a copy in
-`build/eco/src`, a netlist edit, and the route and repair scripts of the ECO
-stage (`runs/eco1.rst`; cases in `runs/eco_cases.rst`). Later commits add only
-the records of its run.
-
-- Release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-  `e10ab2a` with an empty build folder, four threads for the stages and eight
-  for routing. It rebuilt release 1.1 to GDS and its views, applied the ECO, and
-  ran both sign-offs: SIGNOFF PASS for `signoff/uls_rank.toml` (28 passed; lock,
-  frozen, antenna, levels, faults and record not applicable) and SIGNOFF PASS
-  for `signoff/uls_rank_eco1.toml` (30 passed; lock, antenna, levels and record
-  not applicable). `make routed-checks` passed on release 1.1's database. `make
-  eco1-routed-checks` failed on two faults of its own rules: the stage and
-  fanout reports found no `hierarchy.tsv` in the ECO's reports folder, and the
-  clone record was compared by `cmp` with release 1.1's although its header
-  names the routed database that it read. Every other routed check passed. The
-  run took 9,278 s (2 h 34 min 38 s) and exited 2. `runs/signoff.csv` is its
-  record.
-- `3592bfa` fixed both rules. `make signoff SIGNOFF_FLAGS=--record` again in the
-  same clone at `3592bfa` rebuilt nothing of either flow (no stage ran; the
-  rules changed only our own checks) and exited 0 after 2,737 s (45 min 37 s):
-  both sign-offs SIGNOFF PASS again with the same verdicts, `--record` wrote
-  figures equal to the committed `runs/signoff.csv`, and `make routed-checks`
-  and `make eco1-routed-checks` passed. The clone record of release 1.2's
-  database equals release 1.1's after the header.
-- `signoff run signoff/uls_rank_eco1.toml --release --out
-  build/signoff/uls_rank_eco1_release`, from this checkout at `3592bfa` with its
-  build folder linked to the clone's, on that build and views:
-  SIGNOFF PASS (32 passed, lock and record among them; antenna and levels not
-  applicable), 1,374 s.
-- Rebuilding release 1.1 without the ECO: `make signoff-release` (or `make gds
-  handoff`) in a clean clone builds release 1.1 alone, and `make signoff` builds
-  both. Release 1.1's database (`build/flow/6_final.odb`) is the ECO's start and
-  is not changed by it; its figures in this run equal those of release 1.1's own
-  run (`runs/signoff.csv`, row `uls_rank`).
-- CI (`make ci` through `.ci/run`, clean clone, empty HOME): 942 s on `e10ab2a`
-  beside the release run's flow, 637 s on `3bda447` alone.
-- Views: `views/` holds release 1.1's abstract and timing models, and
-  `views/release_1_2/` release 1.2's. The LEF is the same; the Liberty port
-  timing of `s_grant_valid` and `s_grant_last` differs by up to 1.3 ps, beyond
-  the rebuilt check's tolerance, so each release keeps its own set.
-
-Targets of release 1.2, each from the release run of `e10ab2a` (signoff figures
-from `build/signoff/uls_rank_eco1/report.json`, own checks from `make
-eco1-routed-checks`):
-
-| Target | Release 1.1 | Release 1.2 | Met |
-|---|---|---|---|
-| SIGNOFF PASS on both configurations, `--release` PASS on the ECO's, routed checks on the ECO's database | PASS (28 passed) | PASS (30 passed); `--release` PASS (32 passed); routed checks passed once their two rule faults were fixed (`3592bfa`) | yes, after the fix |
-| frozen: no start cell moved or removed; ports, pins, pin order, outline, clock tree equal | start | 6 of 6 kept; 0 moved, 0 removed, 0 resized | yes |
-| Cells added at most 100 | | 22 (20 of the edit, 2 wire buffers of the route's repair) | yes |
-| Nets rerouted at most 1,000 | | 78 (56 had wires) | yes |
-| The ECO configuration's fault caught | | `no_rate_term` caught by the bench (`saturation`, list 2) | yes |
-| No register added or removed; scan chains, clock trees, clone record unchanged | 8,230 flops, 12 chains, 1,402 tree cells | 8,230 flops, 12 of 12 chains shift, 1,402 tree cells, clone record equal | yes |
-| core_clk setup at SS at least +30.1 ps | +35.1 ps | +35.1 ps | yes |
-| Setup positive at TT and FF | +221.6 / +259.3 ps | +221.7 / +259.6 ps | yes |
-| Hold not negative at any corner, either mode | +9.6 / +6.2 / +1.5 ps (SS / TT / FF, both modes) | +11.0 / +6.2 / +1.5 ps (both modes) | yes |
-| Worst slew within 98% of its limit at SS, TT and FF | 310.9 ps (97.2%), 280.4, 278.8 ps | 310.9 ps (97.1%), 280.2, 278.8 ps | yes |
-| Power of all but the SRAMs within 1% of 12.35 mW | 12.35 mW | 12.35 mW (+0.03%) | yes |
-| ECO stage under an hour at the flow's thread counts | | 1,355 s (22 min 35 s) | yes |
-
-Before and after, from sign-off's figures in the two configurations of the same
-run (the design report for cells by kind):
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Standard cells | 75,133 | 75,155 |
-| logic | 45,731 | 45,751 (AND4x1 8, AND5x1 4, AOI21x1 4, AND2x2 4) |
-| wire buffers | 1,084 | 1,086 (two BUFx3 in SLVT on lanes 2 and 3's old eligibility nets) |
-| Cells removed, resized, moved | | 0, 0, 0 |
-| Nets rerouted | | 78: 52 `sweep_prb` and `capture_se_index` nets that gain a pin, 4 old eligibility nets, 22 new |
-| Cell area | 9,479.7 um2 | 9,482.0 um2 |
-| Utilization | 57.20% | 57.21% |
-| Wire length, vias | 677,230 um, 795,344 | 677,745 um, 796,017 |
-| Setup slack SS / TT / FF, func | +35.1 / +221.6 / +259.3 ps | +35.1 / +221.7 / +259.6 ps |
-| Setup slack SS, shift | +5,442.9 ps | +5,445.4 ps |
-| Hold slack SS / TT / FF, func and shift | +9.6 / +6.2 / +1.5 ps | +11.0 / +6.2 / +1.5 ps |
-| Worst slew SS / TT / FF | 310.9 / 280.4 / 278.8 ps | 310.9 / 280.2 / 278.8 ps |
-| Worst stage (metric lane, stage1) | 1,046.9 ps | 1,056.7 ps (`capture_se_index[1]` to `stage1_rate[4]`, lane 3) |
-| Port skew core_clk SS / TT / FF | 23.9 / 17.4 / 13.6 ps | 24.5 / 17.5 / 13.6 ps |
-| Power, workload at TT | 49.831 mW | 49.834 mW |
-| clock network | 2.636 mW | 2.637 mW |
-| sequential | 3.703 mW | 3.703 mW |
-| combinational | 6.007 mW | 6.010 mW |
-| SRAM macros | 37.484 mW | 37.484 mW |
-| leakage, within the groups | 1.131 mW | 1.131 mW |
-| all but the SRAMs | 12.346 mW | 12.350 mW (+0.03%) |
-| Static IR drop VDD / VSS | 1.78% / 1.72% | 1.78% / 1.72% |
-
-Wall time of the ECO stage by step in the release run (s), from release 1.1's
-final database to GDS (`make eco1-times`), at the flow's thread counts (four,
-eight for routing):
-
-| Step | Time |
-|---|---|
-| synthesis of the patched RTL (the equivalence reference) | 59 |
-| netlist edit | 5 |
-| legalization, incremental global route, detailed route | 718 |
-| extraction | 31 |
-| round 1, extraction | 77, 29 |
-| round 2, extraction | 76, 29 |
-| round 3 (check only) | 74 |
-| fill, final database and report, func | 141 |
-| final report, shift | 97 |
-| GDS | 13 |
-| start-cell check | 6 |
-| total | 1,355 |
-
-The three rounds found no slew pin over 313.6 ps and no hold endpoint below 0
-ps, and wrote their databases unchanged. The release 1.1 part of the same run
-took 1,050 s in repair and 1,455 s in global route against 704 s and 927 s in
-release 1.1's own run: this machine was slower, and a CI check shared the first
-20 minutes; its databases and figures are the same.
+Release 1.2 is commit `3592bfa`: release 1.1's routed database with ECO 1,
+which takes a user whose rate is zero out of a sweep's list
+(`doc/interface.rst`, Sweeps), made as patches to a copy of release 1.1's
+sources, a netlist edit and a route of the changed nets (`runs/eco1.rst`,
+`runs/eco_cases.rst`). It was signed off from a clean clone of `e10ab2a` with
+`3592bfa`'s fix to its own routed checks: SIGNOFF PASS on both configurations,
+`--release` PASS, 22 cells added, setup +35.1 ps at SS. Its figures, views and
+configuration are those of its commit. ECO 1's files have left the tip, and
+release 1.3 carries its function in the RTL.
 
 ## Release 1.1
 
@@ -358,28 +228,22 @@ Sign-off:
   parasitics, and after routing the slew stage mends only endpoints below 0 ps,
   so a later change that lengthens a leaf clock net can take this below 0.
 
-Release 1.2 (ECO 1):
+Release 1.3:
 
-- The release run's own `make signoff` exited 2 on two faults of `make
-  eco1-routed-checks`' rules; the passing `make signoff` is a second run in the
-  same clone at `3592bfa`, which ran no flow stage. No whole run from a clean
-  clone of `3592bfa` has been made.
-- Sign-off's drc judges 64 of the 320 windows of the die in a run. Fourteen draws on release 1.2's
-  build (the release run's and `--seed` 2 to 14) passed and held 20 of the
-  ECO's 22 cells in checked windows; lane 3's AOI21 and `se_index` AND4 lay in
-  none (`runs/eco1.rst`, What was not checked).
-- The case `zero_rate` runs in sign-off's coverage and mutants only (as
-  `[[extra_bench]]`), not in the bench check, gatesim or the release bars. The
-  bench check and gatesim run `saturation` and `random`, which change under the
-  new rule, on the copy's cases.
-- The second review of the ECO (`doc/design_review.rst`, rows 18 to 22) read the
-  scripts after the netlist edit had first run on a copy of the database, not
-  before.
-- `flow/route_slew.tcl`, frozen with release 1.1, keeps the fault of its
-  `DRT-1231` retry (the pin name loses its escapes) that the ECO's scripts fix.
-  No run has met `DRT-1231`.
-- `make eco1-routed-checks` runs the reset simulation on the locked cases in
-  `tests/cases`; its three runs use cases that are byte-equal in the copy.
+- The slew stage's first round leaves 45 shorts on M6 (`runs/release_1_3.rst`,
+  Slew stage). New guides for the nets of the shorts, a new route of the whole
+  design on its guides, and a higher M6 adjustment in the stage's global route
+  each left 45 to 50. No final database, GDS, view or sign-off run exists, and
+  no routed own check has run on release 1.3.
+- The spare record has been read on the placed database and on the routed one
+  after the swaps, not on a final one; `runs/spare_cells.tsv` is not written yet.
+- Sign-off's equivalence, structure and crossings ran on the placed database
+  through a copy of the configuration, not in a whole run.
+- The spare clusters in the north band's two outer columns stand in empty
+  rows, since the placer leaves those corners free (`doc/images/placed.png`);
+  they count toward the mix and serve no logic cell nearby.
+- Releases 1.1 and 1.2 fail lock at their commits, as the lock now holds release
+  1.3's cases and bench list. Every other check there is unchanged.
 
 Implementation:
 
@@ -401,8 +265,9 @@ Implementation:
 
 Flow and hand-off:
 
-- The slew stage's guards (a net left dont_touch after repair, a new route after
-  `DRT-1231`) have not been seen to act: no run has needed them.
+- The slew stage's guard for a net left dont_touch after repair has not been
+  seen to act. The route's retry after `DRT-1231` acted once in the release 1.3
+  build, after its fix (it now reads the pin from the router's log lines).
 
 Verification:
 
@@ -417,32 +282,36 @@ Tools needed: the `signoff` command (the project's sign-off), Yosys with read_sl
 OpenROAD, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog,
 Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-The test command is `make ci`. It runs the model's tests (release 1.1's and the
-patched copy's), a `cmp` of the nine cases that release 1.2 leaves unchanged, the
-bench of release 1.1 (`signoff run signoff/uls_rank.toml --only lock,design,bench`),
-the bench, coverage and mutants of release 1.2 (`signoff run
-signoff/uls_rank_eco1.toml --only lock,design,bench,coverage,mutants`), the
-four-state reset simulation in Icarus, the flow through detailed placement, the
-floorplan, scan and placement checks, the scan shift simulation, and `signoff run
---early` on the placed database. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the model's tests, the case generator
+against `tests/cases` (`make cases-check`), the unit benches of the lane, the
+sorter and the whole block on Verilator and Icarus (`make unit-test`), the bench,
+coverage and mutants (`signoff run signoff/uls_rank.toml --only
+lock,design,bench,coverage,mutants`), the four-state reset simulation in Icarus,
+the flow through detailed placement, the floorplan, scan and placement checks,
+the scan shift simulation, the spare-cell checks and their probe, and `signoff
+run --early` on the placed database. `.ci/run` installs what it needs and calls
+it.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
+| `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; `place` includes the spare cells (`3_2_spares`) |
 | `make cts`, `make repair`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | back-end stages into `build/flow`; `eco` swaps threshold voltages on the routed, extracted design and buffers the nets still over their slew limit |
-| `make signoff` | release 1.1: the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks`; beside it release 1.2: `make eco1 eco1-handoff`, `signoff run signoff/uls_rank_eco1.toml`, then `make eco1-routed-checks` |
-| `make eco-src`, `make eco-model-test`, `make eco-cases-check` | the patched copy of the RTL, model and cases in `build/eco/src`, its model tests, and the `cmp` of its nine unchanged cases |
-| `make eco1` | ECO 1 on release 1.1's final database into `build/eco/flow`: synthesis of the patched RTL, netlist edit, route, slew and hold rounds, fill, final reports, GDS and the start-cell check; `make eco1-times` lists its steps' wall times |
-| `make eco1-handoff`, `make eco1-routed-checks` | release 1.2's hand-off views into `build/eco/handoff`, and the routed checks and clone record on its final database; `make eco1-clone-compare` compares that record with `runs/clone_record.rst` after the header |
-| `make eco1-slew-probe` | one slew round with the target lowered to 255 ps in `build/eco/slew_probe`, which must buffer a changed `sweep_prb` net and move no start cell |
-| `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew at SS, TT and FF, and the worst slew against 98% of its limit at SS, TT and FF (`make slew-check`), on the final database and netlist |
+| `make signoff` | the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
+| `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew and the worst slew against 98% of its limit at SS, TT and FF, and the spare record, on the final database and netlist |
+| `make spare-record` | the spare record of the final database (`build/flow/reports/spare_cells.tsv`, committed as `runs/spare_cells.tsv`) and its checks |
+| `make placed-spares`, `make spare-record-probe` | the same checks on the placed database, and on a damaged copy of it and a 15 um limit, where they must fail |
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
-| `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree (`4_1_cts.odb`, repair's own session) that asked for them |
-| `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins (`build/flow/reports/7_8_lef_gds.txt`) |
+| `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree that asked for them |
+| `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins |
+| `make cases-check`, `make unit-test` | the generated cases against `tests/cases`, and the unit benches |
 | `make ci` | everything that CI runs |
-| `make picture`, `make routed-picture` | the placement picture and the routed layout picture (from the GDS) in `doc/images` |
+| `make picture`, `make routed-picture` | the placement picture (spare cells in magenta) and the routed layout picture (from the GDS) in `doc/images` |
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` from the model |
+
+Releases 1.0, 1.1 and 1.2 are built from their commits (`c339685`, `6ab37a1`,
+`3592bfa`) by `make signoff` in a clean clone. Every check passes there but
+lock, since the lock now holds release 1.3's cases and bench list.
 
 ## Where things are
 
@@ -451,10 +320,10 @@ floorplan, scan and placement checks, the scan shift simulation, and `signoff ru
 | `doc/` | the plan and specification (`plan.rst`, `interface.rst`), review table, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python model, its tests and the case generator |
-| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases, unit benches |
+| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases, unit benches, fault patches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/` | flow stages and the project's own checks |
-| `signoff/` | sign-off configurations of release 1.1 (`uls_rank.toml`) and release 1.2 (`uls_rank_eco1.toml`), the locked limits and the pending list |
-| `eco/` | ECO 1 (release 1.2): patches for the copy, its design description, netlist edit and route scripts, make rules |
-| `views/` | release 1.1's abstract and SS and FF timing models, generated by `make handoff`; `views/release_1_2/` release 1.2's, generated by `make eco1-handoff` |
-| `runs/` | table and records of the runs |
+| `signoff/` | the sign-off configuration (`uls_rank.toml`), the locked limits and the pending list |
+| `eco/` | the ECO scripts kept from ECO 1 as the start of the next ECO (`eco/README.rst`) |
+| `views/` | release 1.3's abstract and SS and FF timing models, generated by `make handoff` |
+| `runs/` | table and records of the runs, the spare record and the clone record |

@@ -143,14 +143,31 @@ among the kept wires.
    band's M6 tracks carry the 528 bus bits at a pitch of two tracks besides the
    straps.
 
+A split of long nets before detailed routing
+--------------------------------------------
+
+``GRT_MAX_WIRE_LENGTH`` (``flow/global_route.tcl``, off by default) passes a
+maximum wire length to the global-route stage's design-rule rounds, so that
+such nets get their buffers while every net is still routed together. A trial
+at 80 um from the repair stage's database, in a build folder of its own, stopped
+in the first round's incremental global route::
+
+    [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+    [ERROR GRT-0183] Net net11844: heap underflow during 3D maze routing.
+
+This is the global router's fault listed under Open items in the README (a
+repair buffer over an SRAM before legalization). A trial at 100 um was started
+after it and had not ended when this record was written.
+
 What was not run
 ----------------
 
 No run got past ``5_5_slew_1``: no final database, GDS, hand-off views,
 sign-off on a routed database, routed checks or ``--release``. The spare record
-was read on ``5_3_eco.odb``, the routed database after the swaps. A trial with
-``ECO_BUFFER_MAX_WIRE_LENGTH=100`` was still running when this record was
-written. The way forward is to keep the slew stage's new nets off full M6 rows
-over the SRAM band. Two ways are open: mend the bus stages' slew before detailed
-routing, where global and detailed route see them with every other net, or put
-the stage's buffers where their nets need not cross a queue bank.
+was read on ``5_3_eco.odb``, the routed database after the swaps. A slew-stage
+trial with ``ECO_BUFFER_MAX_WIRE_LENGTH=100`` made the same ten cells and was
+stopped before its route ended. The way forward is to keep the slew stage's new
+nets off full M6 rows over the SRAM band. Two ways are open: mend the bus
+stages' slew before detailed routing, where global and detailed route see them
+with every other net, or put the stage's buffers where their nets need not cross
+a queue bank.

@@ -233,8 +233,10 @@ Release 1.3:
 - The slew stage's first round leaves 45 shorts on M6 (`runs/release_1_3.rst`,
   Slew stage). New guides for the nets of the shorts, a new route of the whole
   design on its guides, and a higher M6 adjustment in the stage's global route
-  each left 45 to 50. No final database, GDS, view or sign-off run exists, and
-  no routed own check has run on release 1.3.
+  each left 45 to 50. A split of long nets in the global-route stage
+  (`GRT_MAX_WIRE_LENGTH` at 80 um) stopped with `GRT-0183`. No final database,
+  GDS, view or sign-off run exists, and no routed own check has run on release
+  1.3.
 - The spare record has been read on the placed database and on the routed one
   after the swaps, not on a final one; `runs/spare_cells.tsv` is not written yet.
 - Sign-off's equivalence, structure and crossings ran on the placed database

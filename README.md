@@ -44,7 +44,7 @@ What release 1.3 has passed so far, from this checkout's build at `4d070e9`
 | Placed checks, early sign-off | pass | pass | `make placed-check`, `make early` |
 | Setup at SS | at least +25 ps (configuration goal) | +71.6 ps after repair, -13.0 ps after global route, +35.0 ps after the swaps (flow's reports, not sign-off) | flow; no sign-off run |
 | Hold | at least 0 ps at SS, TT and FF | one endpoint at -12.8 ps at FF before the slew stage, which is where the flow mends it | flow; no sign-off run |
-| CI | pass | 748 s on `32fcacb` | `.ci/run` on a clean clone |
+| CI | pass | 748 s on `32fcacb`, 792 s on `de45873` | `.ci/run` on a clean clone with an empty HOME |
 
 ## Release 1.2
 

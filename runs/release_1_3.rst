@@ -156,8 +156,11 @@ in the first round's incremental global route::
     [ERROR GRT-0183] Net net11844: heap underflow during 3D maze routing.
 
 This is the global router's fault listed under Open items in the README (a
-repair buffer over an SRAM before legalization). A trial at 100 um was started
-after it and had not ended when this record was written.
+repair buffer over an SRAM before legalization). A trial at 100 um, started
+after it, passed the first round's incremental global route and left 25 slew
+pins for the second (1,072 before the first, as in the flow's own run). It was
+still in the second round when the session ended, so whether its detailed route
+and slew stage come out clean is not known.
 
 What was not run
 ----------------

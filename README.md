@@ -234,7 +234,9 @@ Release 1.3:
   Slew stage). New guides for the nets of the shorts, a new route of the whole
   design on its guides, and a higher M6 adjustment in the stage's global route
   each left 45 to 50. A split of long nets in the global-route stage
-  (`GRT_MAX_WIRE_LENGTH` at 80 um) stopped with `GRT-0183`. No final database,
+  (`GRT_MAX_WIRE_LENGTH` at 80 um) stopped with `GRT-0183`; at 100 um it passed
+  the first design-rule round and had not reached detailed routing when the
+  session ended. No final database,
   GDS, view or sign-off run exists, and no routed own check has run on release
   1.3.
 - The spare record has been read on the placed database and on the routed one

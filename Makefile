@@ -152,7 +152,7 @@ bench-check:
 # Unit benches of the lane, the sorter and the whole block, on both simulators
 .PHONY: unit-test
 unit-test:
-	@status=0; \
+	@mkdir -p build; status=0; \
 	tests/unit/run_metric_lane.sh > build/unit_metric_lane.log 2>&1 || status=1; \
 	for simulator in verilator iverilog; do \
 	  tests/unit/run_sorter.sh $$simulator > build/unit_sorter_$$simulator.log 2>&1 || status=1; \

@@ -59,13 +59,14 @@ read_db $::env(INPUT_DB)
 read_spef $::env(SPEF)
 
 # A SPEF of another netlist leaves most loaded drivers bare
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "unreadable parasitic annotation report: [string trim $annotation]"
+source scripts/parasitic_check.tcl
+if {[catch {bare_loaded_drivers} counts]} {
+  fail $counts
 }
+lassign $counts unannotated bare
 set nets [llength [get_nets *]]
-if {$unannotated > 0.01 * $nets} {
-  fail "[file tail $::env(SPEF)] leaves $unannotated of $nets nets' drivers without parasitics"
+if {$bare > 0.01 * $nets} {
+  fail "[file tail $::env(SPEF)] leaves $bare loaded drivers of $nets nets without parasitics"
 }
 
 set ::clock_tree_built 1

@@ -8,30 +8,13 @@ if {$standalone} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     # Routed: extracted parasitics, and the SDC propagates the clocks once the tree is built
     read_spef $::env(SPEF)
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set annotation_lines [split [string trim $annotation] "\n"]
-    if {![regexp {^Found (\d+) unannotated drivers} [lindex $annotation_lines 0] -> unannotated]
-        || [lsearch -regexp $annotation_lines {^Found \d+ partially unannotated drivers}] < 0} {
-      puts "FAIL  unreadable parasitic annotation report: [lindex $annotation_lines 0]"
+    source scripts/parasitic_check.tcl
+    if {[catch {bare_loaded_drivers} counts]} {
+      puts "FAIL  $counts"
       exit 1
     }
-    # Drivers with no load (CTS dummy loads, unused inputs) have no wire to extract. Any
-    # other bare driver counts; a SPEF of another netlist leaves most of them bare, and the
-    # stages would look short.
+    lassign $counts unannotated bare
     set nets [llength [get_nets *]]
-    set bare 0
-    foreach line [lrange $annotation_lines 1 end] {
-      set name [string trim $line]
-      if {[string match "Found *" $name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-          || [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]} {
-        incr bare
-      }
-    }
     if {$bare > 0.01 * $nets} {
       puts "FAIL  [file tail $::env(SPEF)] leaves $bare loaded drivers of $nets nets without parasitics"
       exit 1

@@ -163,20 +163,27 @@ so that every logic cell lies within 20 um of a complete cluster (``plan.rst``,
 Spare cells). The spare gates have their inputs tied low and their outputs open,
 and the spare flops sit on the core clock tree and the core scan chains, so they
 draw leakage and some clock power but change no function. The spare record
-(``runs/spare_cells.tsv``, written by ``make spare-record`` from the final
-database and committed with release 1.3's views) lists every spare with its
-cluster, cell, place and tie net.
+(``runs/spare_cells.tsv``, written by ``scripts/spare_record.py`` through
+``make spare-record`` from the final database and committed with release 1.3's
+views) lists every spare with its cluster, cell, place and tie net.
 
 A later change to release 1.3 is made as a metal-only ECO on its final database.
-The edit takes its gates from the spare record, moves their inputs from the tie
-net to the logic, connects their outputs, and writes the list of nets that it
-changed. Only those nets lose their wires and are routed again among the kept
-ones. The ECO adds no repair cell and removes no fill, and a sign-off
-configuration of its own judges it with the base layers of release 1.3's final
-database frozen. Only the block's metal and via layers change, and the SoC takes
-the ECO's views in place of release 1.3's. The scripts in ``eco/``, which ECO 1
-used, stay as the start of that flow, and ``eco/README.rst`` gives what they do
-and what a metal-only ECO must change in them.
+The ECO takes its spares from the spare record. The edit moves their inputs from
+the tie net to the logic, connects their outputs, and writes the list of nets
+that it changed. Only those nets lose their wires and are routed again among the
+kept ones. Every tie net that loses a pin must be on that list, because moving an
+input off the tie net changes the tie net too. Otherwise its old wire still lands
+on the moved pin and shorts it to the new net. The ECO adds no repair cell and
+removes no fill, and a sign-off configuration of its own judges it with the base
+layers of release 1.3's final database frozen. Only the block's metal and via
+layers change, and the SoC takes the ECO's views in place of release 1.3's.
+
+The scripts in ``eco/``, which ECO 1 used, stay as the start of that flow, and
+``eco/README.rst`` gives what they do and what a metal-only ECO must change in
+them. They keep the spares' dont_touch. While repair runs they hold other nets
+and cells, and afterwards they release only what they held, so the spare gates
+and tie cells are still dont_touch when the spare record checks the ECO's
+result.
 
 ``make backend handoff`` builds release 1.3 and its views, and ``make signoff``
 signs it off and runs our own checks on the routed design, the spare record

@@ -18,8 +18,9 @@ Script                 What it does
                        orientation, one line a cell), locks the start cells by name
                        around a legalization, and checks after each step that each
                        start cell keeps its place, orientation and footprint. Also
-                       holds nets and drivers for ``repair_design`` and marks the
-                       changed nets for the incremental global route.
+                       holds nets and drivers for ``repair_design``, releases only
+                       those, and marks the changed nets for the incremental global
+                       route.
 ``check_start.tcl``    Checks every start cell of the final, filled database and lists
                        the cells that were added.
 ``eco_route.tcl``      Buffers the new cells' nets on Steiner estimates, legalizes the
@@ -38,15 +39,25 @@ Metal-only ECOs
 ---------------
 
 A change to release 1.3 must leave its base layers as they are. The scripts were
-written for ECO 1, which added and legalized new cells, and need these changes
-first:
+written for ECO 1, which added and legalized new cells. For a metal-only ECO the
+first point below holds already, and the others need changes first:
 
+* The spare gates and tie cells keep their dont_touch. ``hold_for_repair``
+  records the nets and cells that it sets dont_touch, the release clears only
+  those, and ``release_all`` stops unless exactly the dont_touch cells and nets
+  that the hold found are left. In release 1.3 these are the 1,428 spare gates
+  and the 68 tie cells, and no net.
+* Gates come from the spare record (``runs/spare_cells.tsv``, written by
+  ``scripts/spare_record.py``), not from new cells. Nothing is created or
+  legalized.
 * The route must take a list of nets written by the edit. ``eco_route.tcl``
   picks the nets of cells missing from the start record, and every spare is in
   that record, so a rewired spare's nets would keep their old wires and its new
   pins would stay open.
-* Gates come from the spare record (``runs/spare_cells.tsv``), not from new cells.
-  Nothing is created or legalized.
+* Every tie net that loses a pin must be on that list. Each input that the edit
+  moves off a cluster's tie net (``spare_c00_lo`` and so on) changes the tie net
+  too. If the tie net kept its wires, the old tie wire would still land on the
+  moved pin and short it to the new net.
 * Fill stays in place. ECO 1 took the fillers out before its edit.
 * The rounds must add no repair cell. ``repair_design`` and hold repair insert
   buffers and delay cells, so a slow net or a short hold path is mended with a

@@ -152,41 +152,75 @@ proc check_routed {names what} {
 # miss in get_cells. Every net but the targets is held, and so is each start
 # cell that drives a target, so that repair buffers that net and never sizes
 # its driver, which would move. Loads stay free: a buffer takes them over.
+# The hold records what it sets and the release clears only that, because the
+# spare gates and tie cells are dont_touch of their own and must stay so.
+set held_nets {}
+set held_cells {}
+set kept_dont_touch [dict create]
+
 proc hold_for_repair {cells targets} {
   set block [ord::get_db_block]
+  set ::held_nets {}
+  set ::held_cells {}
+  set ::kept_dont_touch [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set ::kept_dont_touch "cell [$inst getName]" 1
+    }
+  }
   foreach net [$block getNets] {
-    $net setDoNotTouch [expr {![dict exists $targets [$net getName]]}]
+    if {[$net isDoNotTouch]} {
+      dict set ::kept_dont_touch "net [$net getName]" 1
+    } elseif {![dict exists $targets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
   }
   dict for {name net} $targets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [dict exists $cells [$inst getName]]} {
+      if {[$iterm isOutputSignal] && [dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
+        lappend ::held_cells $inst
       }
     }
   }
 }
 
 proc release_cells {} {
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $::held_cells {
     $inst setDoNotTouch 0
   }
+  set ::held_cells {}
 }
 
+# Exactly the dont_touch cells and nets that the hold found must remain
 proc release_all {} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
+  foreach net $::held_nets {
     $net setDoNotTouch 0
   }
+  set ::held_nets {}
   release_cells
+  set block [ord::get_db_block]
+  set now [dict create]
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
-      error "net [$net getName] is still dont_touch"
+      dict set now "net [$net getName]" 1
     }
   }
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
-      error "cell [$inst getName] is still dont_touch"
+      dict set now "cell [$inst getName]" 1
+    }
+  }
+  foreach object [dict keys $now] {
+    if {![dict exists $::kept_dont_touch $object]} {
+      error "$object is still dont_touch"
+    }
+  }
+  foreach object [dict keys $::kept_dont_touch] {
+    if {![dict exists $now $object]} {
+      error "$object lost its dont_touch"
     }
   }
 }

@@ -109,20 +109,30 @@ spare-record: $(FINAL_DB)
 placed-spares: place
 	$(OPENROAD_PYTHON) scripts/spare_record.py $(PLACE_DB) $(REPORTS_DIR)/spare_cells_placed.tsv
 
-# The record's checks must fail on a copy of the placed database with damaged
-# spares, and on the placed database with the distance limit below its worst
+# Each of the record's checks must fail on its own damaged copy of the placed
+# database, with its own FAIL line and no traceback, and the distance check on
+# the placed database with a 15 um limit, below its worst
 SPARE_PROBE := build/spare_probe
 .PHONY: spare-record-probe
 spare-record-probe: place
-	@mkdir -p $(SPARE_PROBE)
-	$(OPENROAD_PYTHON) scripts/spare_record_probe.py $(PLACE_DB) $(SPARE_PROBE)/damaged.odb
-	@if $(OPENROAD_PYTHON) scripts/spare_record.py $(SPARE_PROBE)/damaged.odb $(SPARE_PROBE)/damaged.tsv \
-	    > $(SPARE_PROBE)/damaged.log 2>&1; then echo "FAIL  the record passed damaged spares"; exit 1; fi
-	@grep "^FAIL" $(SPARE_PROBE)/damaged.log | cut -c1-150
-	@if SPARE_MAX_DISTANCE=15 $(OPENROAD_PYTHON) scripts/spare_record.py $(PLACE_DB) $(SPARE_PROBE)/near.tsv \
-	    > $(SPARE_PROBE)/near.log 2>&1; then echo "FAIL  the record passed a 15 um limit"; exit 1; fi
-	@grep "^FAIL" $(SPARE_PROBE)/near.log
-	@echo "PASS  scripts/spare_record.py failed on both damaged inputs"
+	@rm -rf $(SPARE_PROBE) && mkdir -p $(SPARE_PROBE)
+	$(OPENROAD_PYTHON) scripts/spare_record_probe.py $(PLACE_DB) $(SPARE_PROBE)
+	@printf 'distance\t%s\t15\tfrom the nearest complete cluster (limit 15)\n' $(PLACE_DB) >> $(SPARE_PROBE)/damages.tsv
+	@tab=$$(printf '\t'); caught=0; missed=0; \
+	while IFS="$$tab" read -r damage database limit expected; do \
+	  log=$(SPARE_PROBE)/$$damage.log; \
+	  if SPARE_MAX_DISTANCE=$$limit $(OPENROAD_PYTHON) scripts/spare_record.py $$database \
+	      $(SPARE_PROBE)/$$damage.tsv < /dev/null > $$log 2>&1; then miss="the record passed"; \
+	  elif grep -q "Traceback (most recent call last)" $$log; then miss="Python traceback"; \
+	  elif ! grep "^FAIL" $$log | grep -qF -- "$$expected"; then miss="no FAIL line with \"$$expected\""; \
+	  else miss=; fi; \
+	  if [ -n "$$miss" ]; then missed=$$((missed + 1)); echo "FAIL  $$damage: $$miss, see $$log"; \
+	  else caught=$$((caught + 1)); echo "PASS  $$damage: $$(grep "^FAIL" $$log | grep -F -m1 -- "$$expected" \
+	    | cut -c7-130) (FAIL lines: $$(grep -c "^FAIL" $$log))"; fi; \
+	done < $(SPARE_PROBE)/damages.tsv; \
+	if [ $$missed -gt 0 ]; then echo "FAIL  scripts/spare_record.py missed $$missed of $$((caught + missed)) damages"; \
+	  exit 1; fi; \
+	echo "PASS  scripts/spare_record.py caught all $$caught damages"
 
 # Register clones, from the databases before cloning and after routing
 clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)

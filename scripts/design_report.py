@@ -31,9 +31,11 @@ design, block = open_design(path)
 if block is None:
     fail(f"no block in {path}")
 
-# Cells by kind
+# Cells by kind. The logic cells' Vt share leaves out spares and tie cells, which
+# never switch and would thin out the SLVT share.
 areas = {"standard": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0}
 flavours = {"L": 0, "R": 0, "SL": 0, "other": 0}
+logic_flavours = {"L": 0, "R": 0, "SL": 0, "other": 0}
 counts = {"standard": 0, "tap": 0, "macro": 0, "fill": 0}
 unplaced = 0
 for inst in block.getInsts():
@@ -48,7 +50,10 @@ for inst in block.getInsts():
     else:
         kind = "standard"
         match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
-        flavours[match.group(1) if match else "other"] += 1
+        flavour = match.group(1) if match else "other"
+        flavours[flavour] += 1
+        if not plain(inst.getName()).startswith("spare_") and not master.getName().startswith("TIE"):
+            logic_flavours[flavour] += 1
     areas[kind] += area
     counts[kind] += 1
     if kind != "fill" and not inst.isPlaced():
@@ -56,10 +61,12 @@ for inst in block.getInsts():
 
 core = block.getCoreArea()
 core_area = core.dx() * core.dy()
-if core_area <= 0 or counts["standard"] == 0:
-    fail(f"{path} has no core area or no standard cells")
+logic_cells = sum(logic_flavours.values())
+if core_area <= 0 or logic_cells == 0:
+    fail(f"{path} has no core area or no logic cells")
 utilization = 100.0 * (areas["standard"] + areas["tap"] + areas["macro"]) / core_area
-slvt = 100.0 * flavours["SL"] / counts["standard"]
+slvt = 100.0 * logic_flavours["SL"] / logic_cells
+slvt_all = 100.0 * flavours["SL"] / counts["standard"]
 result = "PASS" if slvt <= slvt_limit else "FAIL"
 
 
@@ -274,7 +281,18 @@ lines += [
     f"{core.dy() / block.getDbUnitsPerMicron():.3f} um",
     f"Utilization {utilization:.2f}% (standard cells, taps and macros over the core)",
     f"Cells {counts['standard']} standard and {counts['macro']} macros, fill and taps aside, {unplaced} of them not placed",
-    f"Threshold voltage: LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}, other {flavours['other']}",
+]
+
+
+def vt_shares(cells, total):
+    return ", ".join(f"{name} {cells[key]} ({100.0 * cells[key] / total:.2f}%)"
+                     for key, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"), ("other", "other")))
+
+
+lines += [
+    f"Threshold voltage of {logic_cells} logic cells (spares and tie cells aside): "
+    f"{vt_shares(logic_flavours, logic_cells)}",
+    f"Threshold voltage of all {counts['standard']} standard cells: {vt_shares(flavours, counts['standard'])}",
 ]
 
 # Purposes
@@ -312,7 +330,8 @@ lines += ["", f"Hold buffers (prefix {hold_prefix}): {sum(hold_places.values())}
 lines += [f"{place:<22} {hold_places[place]:>8}" for place in HOLD_PLACES + sorted(set(hold_places) - set(HOLD_PLACES))]
 lines += [f"{'master ' + master:<22} {count:>8}" for master, count in sorted(hold_masters.items())]
 
-lines += ["", f"{result}  SLVT share {slvt:.2f}% of {counts['standard']} standard cells (limit {slvt_limit:g}%)"]
+lines += ["", f"{result}  SLVT share {slvt:.2f}% of {logic_cells} logic cells, spares and tie cells aside "
+          f"(limit {slvt_limit:g}%); {slvt_all:.2f}% of all {counts['standard']} standard cells"]
 
 if env.get("REPORTS_DIR"):
     with open(os.path.join(env["REPORTS_DIR"], "design_report.txt"), "w") as report:

@@ -6,12 +6,14 @@ Writes RECORD, a table of every spare cell (cluster, name, cell, kind, place,
 tie net), for the next metal-only ECO to take its spares from, and prints the
 checks below. Exits 1 if any fails:
 - every cluster holds the mix that the flow asked for (SPARE_CLUSTER and one
-  SPARE_FLOP), each gate dont_touch, with every
+  SPARE_FLOP), each gate and tie cell dont_touch, with every
   input on its cluster's tie net, which the cluster's own tie cell drives, and
   no output connected;
+- a tie net has no load but the spares of its own cluster;
 - each spare flop has D on its tie net, its clock from the core_clk port through
-  buffers alone (the free-running tree), SE on scan_en, and its SI and QN on a
-  scan chain (SI driven by a flop or a scan input buffer, QN read by one);
+  buffers alone (the free-running tree), SE on scan_en through buffers alone,
+  and its SI and QN on a scan chain (SI driven by a flop or a scan input
+  buffer, QN read by one);
 - every logic cell lies within SPARE_MAX_DISTANCE um
   (Manhattan, centre to cluster centre) of a complete cluster. A cluster's centre
   is the mean of its cells' centres; the record gives each cluster's spread.
@@ -21,7 +23,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
-from flow_db import is_flop, is_repeater, open_design  # noqa: E402
+from flow_db import is_flop, is_inverter, is_repeater, open_design  # noqa: E402
 from units import plain  # noqa: E402
 
 env = os.environ
@@ -57,14 +59,17 @@ def driver(net):
     return None
 
 
-def clock_port(net):
-    """The port that drives a net through buffers and inverters alone, or None."""
+def buffered_port(net):
+    """The port that drives a net through buffers alone (BUF and HB cells), or None.
+
+    The clock tree and the scan_en tree hold no inverter, so one on a spare flop's
+    CLK or SE path means a wrong polarity or a wrong source."""
     seen = 0
     while net is not None and seen < 64:
         if net.getBTerms():
             return net.getBTerms()[0].getName()
         pin = driver(net)
-        if pin is None or not is_repeater(pin.getInst()):
+        if pin is None or not is_repeater(pin.getInst()) or is_inverter(pin.getInst()):
             return None
         net = next((term.getNet() for term in pin.getInst().getITerms() if term.isInputSignal()), None)
         seen += 1
@@ -137,11 +142,24 @@ for cluster in sorted(set(clusters) | set(ties)):
         fail(f"cluster {cluster} has no {tie_master} tie cell")
         ok = False
     else:
+        if not tie.isDoNotTouch():
+            fail(f"{plain(tie.getName())} is not dont_touch")
+            ok = False
         tie_net = tie.findITerm(env["SPARE_TIE_PIN"]).getNet()
         if tie_net is None or driver(tie_net) is None or driver(tie_net).getInst() != tie:
             fail(f"cluster {cluster}'s tie cell drives no net of its own")
             ok = False
             tie_net = None
+    if tie_net is not None:
+        own = {inst.getId() for inst in members} | {tie.getId()}
+        for iterm in tie_net.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getId() not in own:
+                fail(f"tie net {plain(tie_net.getName())} of cluster {cluster} has a foreign load "
+                     f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()}")
+                ok = False
+        for bterm in tie_net.getBTerms():
+            fail(f"tie net {plain(tie_net.getName())} of cluster {cluster} has a foreign load, port {bterm.getName()}")
+            ok = False
     for inst in members:
         name = plain(inst.getName())
         if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED"):
@@ -152,10 +170,10 @@ for cluster in sorted(set(clusters) | set(ties)):
             if tie_net is None or pins.get("D") != tie_net:
                 fail(f"{name}: D is not on its cluster's tie net")
                 ok = False
-            if clock_port(pins.get("CLK")) != env["SPARE_CLOCK"]:
+            if buffered_port(pins.get("CLK")) != env["SPARE_CLOCK"]:
                 fail(f"{name}: clock does not come from {env['SPARE_CLOCK']} through buffers alone")
                 ok = False
-            if clock_port(pins.get("SE")) != env["SCAN_ENABLE"]:
+            if buffered_port(pins.get("SE")) != env["SCAN_ENABLE"]:
                 fail(f"{name}: SE is not on {env['SCAN_ENABLE']}")
                 ok = False
             if not on_chain_in(pins.get("SI")) or not on_chain_out(pins.get("QN")):

@@ -64,12 +64,11 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
 export GRT_SLEW_MARGIN := 20
 export GRT_CAP_MARGIN := 20
 export GRT_REPAIR_ROUNDS := 2
-# Long nets across the SRAM band came out of detailed routing 1.6 to 2.3 times
-# their half-perimeter (runs/slew_eco.rst), and the slew stage's buffers on
-# them found no M6 track over the band (runs/release_1_3.rst). A 100 um limit
-# splits them here, while every net is still routed together; 80 um stopped
-# the incremental route with GRT-0183.
-export GRT_MAX_WIRE_LENGTH ?= 100
+# A maximum wire length for the design-rule rounds (0 is none). At 100 um it
+# split 1,414 nets with 2,800 buffers, the stage took 44 minutes and setup at SS
+# fell from -13 to -59 ps (runs/release_1_3.rst); 80 um stopped the
+# incremental route with GRT-0183.
+export GRT_MAX_WIRE_LENGTH ?= 0
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 
 $(GLOBAL_ROUTE_DB): $(REPAIR_DB) flow/global_route.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)

@@ -81,6 +81,53 @@ foreach inst [$block getInsts] {
 
 set_dont_touch [get_nets -hierarchical *]
 unset_dont_touch [dict values $targets]
+# Drivers first step up in size. A net that a bigger driver brings under the
+# limit stays whole and dont_touch, so repair leaves it alone.
+set upsize_limit [expr {[design_slew_limit] * (1.0 - $::env(ECO_UPSIZE_MARGIN) / 100.0)}]
+set upsized [dict create]
+set buffer_targets 0
+foreach entry $violators {
+  set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
+  set net_name [get_full_name $net]
+  if {[dict exists $upsized $net_name]} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  set master ""
+  if {$driver ne ""} {
+    set driver_name [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+  }
+  if {![regexp {^(BUF|INV)x([0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> family size vt]
+      || [lsearch -exact $::env(ECO_UPSIZE_$family) $size] < 0} {
+    incr buffer_targets
+    continue
+  }
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  set input_driver [lindex [get_pins -of_objects $input_net -filter "direction==output"] 0]
+  set sizes $::env(ECO_UPSIZE_$family)
+  set chosen ""
+  foreach bigger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+    replace_cell $cell ${family}x${bigger}_ASAP7_75t_$vt
+    set slew [load_slew [get_pins $driver_name]]
+    set input_slew [expr {$input_driver eq "" ? 0.0 : [load_slew $input_driver]}]
+    if {$slew <= $upsize_limit && $input_slew <= [design_slew_limit]} {
+      set chosen ${family}x${bigger}_ASAP7_75t_$vt
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $cell $master
+    incr buffer_targets
+    continue
+  }
+  set_dont_touch $net
+  dict set upsized $net_name $chosen
+  puts $report [format "Upsized %s from %s to %s: loads at %.1f ps, its input net at %.1f ps" \
+    [get_full_name $cell] $master $chosen $slew $input_slew]
+}
+
 # Repair buffers a net by its Steiner tree, which is about half as long as these
 # routes, so the slew margin alone left three of five nets as they were. A
 # maximum wire length splits them. Repair stops on a net whose stored guides
@@ -88,7 +135,7 @@ unset_dont_touch [dict values $targets]
 # nets, with the extracted parasitics read again for the rest.
 set repair_options [list -slew_margin $::env(ECO_BUFFER_SLEW_MARGIN) -cap_margin $::env(ECO_BUFFER_SLEW_MARGIN) \
   -max_wire_length $::env(ECO_BUFFER_MAX_WIRE_LENGTH)]
-if {[llength $violators] && [catch {repair_design {*}$repair_options} message]} {
+if {$buffer_targets && [catch {repair_design {*}$repair_options} message]} {
   puts $report "repair_design on the extracted parasitics stopped: $message"
   puts $report "repair_design ran again on Steiner estimates"
   est::set_parasitics_src placement

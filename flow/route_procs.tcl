@@ -53,3 +53,37 @@ proc mark_for_routing {nets} {
     }
   }
 }
+
+# A pin outside every M1 and M2 guide of its net (a cell that legalization
+# moved after the global route) gets guides on M1 to M3 out to the nearest one.
+# Returns 1 if it added guides.
+proc cover_pin {net iterm} {
+  set pin [$iterm getBBox]
+  set nearest ""
+  set best ""
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 2} {
+      continue
+    }
+    set box [$guide getBox]
+    set dx [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax])}]
+    if {$dx + $dy == 0} {
+      return 0
+    }
+    if {$best eq "" || $dx + $dy < $best} {
+      set best [expr {$dx + $dy}]
+      set nearest $box
+    }
+  }
+  if {$nearest eq ""} {
+    error "net [$net getName] has no guide on M1 or M2"
+  }
+  set rect [odb::new_Rect [expr {min([$pin xMin], [$nearest xMin])}] [expr {min([$pin yMin], [$nearest yMin])}] \
+    [expr {max([$pin xMax], [$nearest xMax])}] [expr {max([$pin yMax], [$nearest yMax])}]]
+  foreach level {1 2 3} {
+    set layer [[ord::get_db_tech] findRoutingLayer $level]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  return 1
+}

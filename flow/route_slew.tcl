@@ -70,19 +70,16 @@ foreach entry [concat $violators $hold_pins] {
   dict set targets [get_full_name $net] $net
 }
 
-# The global router's database callbacks are live on a routed design: its
-# incremental mode must be on before any change
-global_route -start_incremental
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set_dont_touch [get_nets -hierarchical *]
-unset_dont_touch [dict values $targets]
-# Drivers first step up in size. A net that a bigger driver brings under the
-# limit stays whole and dont_touch, so repair leaves it alone.
+# Drivers first step up in size, before the global router's incremental mode
+# starts, so that their nets keep the guides of the global-route stage. Those
+# cross the SRAM band where M6 has room. A new global route of such a net ran
+# along a full M6 row over the band, and the detailed router shorted it there
+# (runs/release_1_3.rst).
 set upsize_limit [expr {[design_slew_limit] * (1.0 - $::env(ECO_UPSIZE_MARGIN) / 100.0)}]
 set upsized [dict create]
 set buffer_targets 0
@@ -122,12 +119,44 @@ foreach entry $violators {
     incr buffer_targets
     continue
   }
-  set_dont_touch $net
-  dict set upsized $net_name $chosen
+  dict set upsized $net_name [sta::sta_to_db_inst $cell]
   puts $report [format "Upsized %s from %s to %s: loads at %.1f ps, its input net at %.1f ps" \
     [get_full_name $cell] $master $chosen $slew $input_slew]
 }
 
+# Only the upsized cells move
+proc legalize_changed {block reference} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $reference $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[dict size $upsized]} {
+  legalize_changed $block $before
+}
+set settled [dict create]
+foreach inst [$block getInsts] {
+  dict set settled [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The global router's database callbacks are live on a routed design: its
+# incremental mode must be on before any other change
+global_route -start_incremental
+
+set_dont_touch [get_nets -hierarchical *]
+unset_dont_touch [dict values $targets]
+foreach net_name [dict keys $upsized] {
+  set_dont_touch [get_nets $net_name]
+}
 # Repair buffers a net by its Steiner tree, which is about half as long as these
 # routes, so the slew margin alone left three of five nets as they were. A
 # maximum wire length splits them. Repair stops on a net whose stored guides
@@ -160,20 +189,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Legalize the new and resized cells only: the rest is locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Legalize the new and resized cells only: the rest, upsized drivers too, is
+# locked meanwhile
+legalize_changed $block $settled
 check_placement -verbose
 
 # The signal nets of each new, resized or moved cell lose their wires
@@ -205,6 +223,34 @@ flush $report
 
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+
+# An upsized driver's pin that legalization moved out of its net's guides gets
+# guides from its place to the nearest one
+set extended 0
+foreach inst [dict values $upsized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr extended [cover_pin $net $iterm]
+    }
+  }
+}
+puts $report "Upsized nets keep their guides; $extended pins needed guides extended"
+
+# Routed alone among the kept wires, the upsized nets still ended with 83
+# violations along their old guides, where neighbours had taken the tracks in
+# the first route's negotiation. With an upsized driver every signal wire goes,
+# and the whole design is routed again on its guides, as in the route stage.
+if {[dict size $upsized]} {
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signal_nets $net
+    }
+  }
+  puts $report "Whole-design route: [destroy_wires $signal_nets] signal nets lost their wires"
+}
+flush $report
 
 set violations [route_changed_nets $stage $report $::env(ECO_ROUTE_ATTEMPTS)]
 puts $report "Router violations after the ECO route: $violations"

@@ -236,6 +236,12 @@ against the requirements and the project as it stood at release 1.2: the locked
 files, the ECO scripts, the flow and the sign-off configuration. Cases were worked
 through it, and the spare grid was computed again from the core and the SRAM band
 (rows 23 to 27). Row 28 came from the placed database of the release 1.3 run.
+Rows 29 to 37 came from a second reading of the spare scripts and the fold-in,
+kept apart from their writing, once the first routed database with spares
+existed. It worked a spare flop in shift and functional mode, a cluster in a
+lane channel beside hold buffers and the clock tree, the tie cells, ECO 1's
+term in lane 3 on the nearest clusters, and the lock and CI on the first landing,
+with queries on the placed and routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +320,76 @@ through it, and the spare grid was computed again from the core and the SRAM ban
      - medium
      - Four full clusters in each bus fence, on its centre line.
      - spare record of the placed database (17.85 um)
+   * - 29
+     - The 1,428 open spare-gate outputs have no parasitics. The routed
+       port-skew, slew and stage reports count every driver without parasitics
+       against a 1% guard (766 of 76,619 nets), so on the routed database all
+       three stop with 1,460 bare drivers.
+     - high
+     - A driver counts only when its net has a load (``scripts/parasitic_check.tcl``,
+       shared by the three reports).
+     - the three reports on ``5_3_eco.odb`` with its SPEF (0 loaded drivers
+       bare), and on a SPEF holding 100 of the nets, where all three fail
+   * - 30
+     - The spare record's probe proves less than it claims. All damages go
+       into one copy and cascade into whole-cluster and distance failures, and
+       any non-zero exit counts, a traceback too. Removing the output or flop-D
+       check left the probe passing, and the clock, SE, chain, dont_touch and
+       placement checks were never damaged.
+     - medium
+     - One damaged copy per check on a cluster whose loss keeps the distance
+       under 20 um, each needing its own FAIL line and no traceback. A tie
+       cell's dont_touch and a foreign load on a tie net are checked as well.
+     - ``make spare-record-probe`` (15 damages); each check removed in turn
+       from a copy of the script made the probe miss exactly its damage
+   * - 31
+     - The ECO scripts' release cleared dont_touch on every cell, so a
+       metal-only ECO built on them would free all 1,428 spare gates and 68 tie
+       cells, and the spare record would fail on its result.
+     - medium
+     - The hold records what it sets and the release clears only that, and
+       ``release_all`` stops unless exactly the dont_touch found before is left.
+     - hold and release around an empty change on ``5_3_eco.odb``: 1,496 kept
+       (HEAD's scripts kept none)
+   * - 32
+     - Nothing said that a tie net losing a pin must be routed again. Its old
+       wire would still land on the moved pin and short it to the new net.
+     - medium
+     - ``eco/README.rst`` and ``integration.rst`` put every such tie net on the
+       list of changed nets.
+     - the next metal-only ECO's route and LVS (not yet run)
+   * - 33
+     - The worked mapping of ECO 1's term named no cluster. Lane 3's inputs lie
+       far apart, so no single cluster is within 20 um of all of them.
+     - low
+     - The example names its cluster and the wire lengths (``plan.rst``, Spare
+       cells).
+     - the mapping's check over all 2^14 inputs
+   * - 34
+     - Stitching puts free flops at the head and tail of a chain, so spare
+       flops stand at 11 of the 20 core chain ends, one chain running from
+       y = 12.7 to 33.7 um while the scan ports are at y = 153.6 um.
+     - low
+     - None in release 1.3. Port skew and hold in shift mode pass, and the
+       chains shift.
+     - ``make port-skew``, sign-off's timing in shift mode, ``make scan-sim-final``
+   * - 35
+     - The spare flop is not dont_touch, so a swap or resize could change its
+       cell, and the record, which asks for ``SDFHx1_ASAP7_75t_L``, would fail.
+     - low
+     - None. The record fails on such a change, and no spare appears in the
+       swap list of release 1.3.
+     - ``make spare-record`` on the final database
+   * - 36
+     - ``make unit-test`` wrote its logs into ``build/`` without making it, so
+       it failed alone in a fresh clone.
+     - low
+     - The target makes ``build/``.
+     - ``make unit-test`` in a fresh clone (CI)
+   * - 37
+     - The design report's SLVT share counted the 1,564 spare and tie cells as
+       logic, about 2% too low.
+     - low
+     - The share is taken over logic cells without spares and tie cells, and
+       the share over all standard cells is printed beside it.
+     - ``make design-report``

@@ -400,8 +400,18 @@ Example: ECO 1 on one cluster
 ECO 1's term shows what a cluster can do. Suppose release 1.3 had been built
 without it. The flops of ``capture_se_index`` and ``sweep_prb`` have only QN, so
 with ``s0`` to ``s3`` the QN outputs of ``capture_se_index`` and ``p0`` to ``p8``
-those of ``sweep_prb``, ten spares of one cluster near the lane rebuild the input of
+those of ``sweep_prb``, ten spares of one cluster rebuild the input of
 ``stage1_eligible``. ``low`` is the cluster's own tie net.
+
+In lane 3 the three groups of flops lie apart: ``capture_se_index`` near
+(160.9, 52.6) um, ``sweep_prb`` near (183.8, 75.0) um and ``stage1_eligible`` at
+(144.8, 78.7) um. No cluster is within 20 um of all of them. Cluster ``c15``, at
+(156.4, 75.4) um, is the best single choice, 14.9 um from ``stage1_eligible`` and
+29.7 um from the farthest ``sweep_prb`` flop. The gates can also be split, the
+``AND4x1`` in ``c14`` beside ``capture_se_index`` (4.5 um), the prb reduction in
+``c67`` beside ``sweep_prb`` (5.6 um) and the last two gates in ``c19`` beside
+``stage1_eligible`` (7.4 um). This trades the short input wires for two
+cluster-to-cluster wires of 38 and 50 um.
 
 ===========  ===================================  =====================================
 Spare        Inputs                               Output

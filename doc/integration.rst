@@ -188,8 +188,8 @@ result.
 ``make backend handoff`` builds release 1.3 and its views, and ``make signoff``
 signs it off and runs our own checks on the routed design, the spare record
 (``make spare-record``) among them. ``make placed-spares`` checks the spares of the
-placed database, and ``make spare-record-probe`` shows that those checks fail on
-damaged spares and on a tighter distance limit. Releases 1.1 and 1.2 are built
+placed database, and ``make spare-record-probe`` shows that each of those checks
+fails on a copy with its own damage, and the distance check on a tighter limit. Releases 1.1 and 1.2 are built
 from their commits (``6ab37a1`` and ``3592bfa``), where ``make signoff`` builds
 release 1.1 and, at ``3592bfa``, ECO 1 on it.
 

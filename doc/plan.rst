@@ -367,19 +367,24 @@ its centre to its farthest cell. Note that ``global_connect`` skips dont_touch c
 ``scripts/spare_record.py`` reads a placed or routed database and writes the spare
 record, one line a spare with its cluster, name, cell, kind, place and tie net,
 and each cluster's centre and spread. It fails unless every cluster holds the full
-mix with its gates dont_touch, their inputs on the cluster's own tie net and their
-outputs open, every spare flop has its D on the tie net, its clock from
-``core_clk`` through buffers alone, its SE on ``scan_en`` and its place on a chain,
-and every logic cell (taps, fill, macros and spares aside) lies within the 20 um
+mix with its gates and tie cell dont_touch, their inputs on the cluster's own tie
+net, no other load on that net and their outputs open, every spare flop has its D
+on the tie net, its clock from ``core_clk`` through buffers alone, its SE on
+``scan_en`` and its place on a chain, and every logic cell (taps, fill, macros and spares aside) lies within the 20 um
 limit (``SPARE_MAX_DISTANCE``). ``make placed-spares`` runs it on the placed
 database and ``make spare-record`` on the final one, as one of the routed checks of
 ``make signoff``. The final database's record is to be committed as
 ``runs/spare_cells.tsv`` with release 1.3's views, and the next ECO takes its
 spares from it. Release 1.3's flow does not reach a final database yet, so the
 figures below are those of the placed database.
-``make spare-record-probe`` damages a copy of the placed database (one gate
-removed, a gate's output and a flop's D on a neighbour's tie net) and lowers the
-limit to 15 um, and the script must fail on both.
+``make spare-record-probe`` writes one damaged copy of the placed database for
+each check, all on cluster ``c36``, whose loss keeps the worst distance under
+20 um. There are fourteen damages (a gate removed, the tie cell removed or
+disconnected, a foreign load on the tie net, a gate's or the tie cell's
+dont_touch cleared, a gate input or output moved, a gate unplaced, and the spare
+flop's D, clock, SE, scan input and scan output broken), and the distance limit
+is lowered to 15 um on the undamaged copy. Each must fail with its own line and
+without a traceback.
 
 ===========================================  ==========================================
 Spare record                                 At placement

@@ -303,7 +303,7 @@ it.
 | `make signoff` | the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
 | `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew and the worst slew against 98% of its limit at SS, TT and FF, and the spare record, on the final database and netlist |
 | `make spare-record` | the spare record of the final database (`build/flow/reports/spare_cells.tsv`, committed as `runs/spare_cells.tsv`) and its checks |
-| `make placed-spares`, `make spare-record-probe` | the same checks on the placed database, and on a damaged copy of it and a 15 um limit, where they must fail |
+| `make placed-spares`, `make spare-record-probe` | the same checks on the placed database, and on 14 copies of it with one damage each and with a 15 um limit, where each check must fail with its own line |
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
 | `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree that asked for them |
 | `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins |

@@ -115,13 +115,14 @@ $(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
 # checked by the next round, since the new routes can come out long; the third
 # round only checks.
 export SLEW_TARGET := 313.6
-# Drivers of the nets over the limit first step up through these sizes, within
-# their threshold voltage, until every load is ECO_UPSIZE_MARGIN percent under
-# the target. A stronger driver keeps the net whole, where the buffers' new nets
-# found no M6 track across the SRAM band (runs/release_1_3.rst).
+# Drivers of the nets over ECO_UPSIZE_SHARE percent of the target step up
+# through these sizes, within their threshold voltage. A stronger driver keeps
+# the net whole, where the buffers' new nets found no M6 track across the SRAM
+# band, and the share leaves room for the whole-design route that follows
+# (runs/release_1_3.rst).
 export ECO_UPSIZE_BUF := 2 3 4 4f 5 6f 8 10 12 12f 16f
 export ECO_UPSIZE_INV := 1 2 3 4 5 6 8 11 13
-export ECO_UPSIZE_MARGIN := 5
+export ECO_UPSIZE_SHARE := 80
 export ECO_BUFFER_SLEW_MARGIN := 20
 export ECO_BUFFER_MAX_WIRE_LENGTH := 50
 export ECO_ROUTE_ATTEMPTS := 4

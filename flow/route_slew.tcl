@@ -75,18 +75,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Drivers first step up in size, before the global router's incremental mode
-# starts, so that their nets keep the guides of the global-route stage. Those
-# cross the SRAM band where M6 has room. A new global route of such a net ran
-# along a full M6 row over the band, and the detailed router shorted it there
-# (runs/release_1_3.rst).
-set upsize_limit [expr {[design_slew_limit] * (1.0 - $::env(ECO_UPSIZE_MARGIN) / 100.0)}]
-set upsized [dict create]
-set buffer_targets 0
+# Drivers step up in size before the global router's incremental mode starts,
+# so that their nets keep the guides of the global-route stage. A new global
+# route of such a net ran along a full M6 row over the SRAM band, and the
+# detailed router shorted it there (runs/release_1_3.rst). An upsized driver
+# sends the whole design through detailed routing again, which moved other long
+# nets' detours by up to 14%, so every net over ECO_UPSIZE_SHARE percent of the
+# target steps up until its loads are under that share, or as far as it helps.
+set upsize_limit [expr {[design_slew_limit] * $::env(ECO_UPSIZE_SHARE) / 100.0}]
+set_max_transition $upsize_limit [current_design]
+set candidates [slew_violators]
+set_max_transition [design_slew_limit] [current_design]
+set violator_nets [dict create]
 foreach entry $violators {
+  dict set violator_nets [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]] 1
+}
+puts $report [format "Nets with a load over %.1f ps: %d pins" $upsize_limit [llength $candidates]]
+set upsized [dict create]
+set kept [dict create]
+set buffer_targets 0
+foreach entry $candidates {
   set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
   set net_name [get_full_name $net]
-  if {[dict exists $upsized $net_name]} {
+  if {[dict exists $upsized $net_name] || [dict exists $kept $net_name]} {
+    continue
+  }
+  dict set kept $net_name 1
+  set violator [dict exists $violator_nets $net_name]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    incr buffer_targets $violator
     continue
   }
   set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
@@ -98,31 +115,42 @@ foreach entry $violators {
   }
   if {![regexp {^(BUF|INV)x([0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> family size vt]
       || [lsearch -exact $::env(ECO_UPSIZE_$family) $size] < 0} {
-    incr buffer_targets
+    incr buffer_targets $violator
     continue
   }
   set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
   set input_driver [lindex [get_pins -of_objects $input_net -filter "direction==output"] 0]
   set sizes $::env(ECO_UPSIZE_$family)
-  set chosen ""
+  set original [load_slew [get_pins $driver_name]]
+  set best $master
+  set best_slew $original
   foreach bigger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
     replace_cell $cell ${family}x${bigger}_ASAP7_75t_$vt
     set slew [load_slew [get_pins $driver_name]]
     set input_slew [expr {$input_driver eq "" ? 0.0 : [load_slew $input_driver]}]
-    if {$slew <= $upsize_limit && $input_slew <= [design_slew_limit]} {
-      set chosen ${family}x${bigger}_ASAP7_75t_$vt
+    if {$input_slew > [design_slew_limit]} {
+      break
+    }
+    if {$slew < $best_slew} {
+      set best ${family}x${bigger}_ASAP7_75t_$vt
+      set best_slew $slew
+    }
+    if {$slew <= $upsize_limit} {
       break
     }
   }
-  if {$chosen eq ""} {
+  replace_cell $cell $best
+  if {$best eq $master || $best_slew > 0.95 * [design_slew_limit]} {
     replace_cell $cell $master
-    incr buffer_targets
+    incr buffer_targets $violator
     continue
   }
+  dict unset kept $net_name
   dict set upsized $net_name [sta::sta_to_db_inst $cell]
-  puts $report [format "Upsized %s from %s to %s: loads at %.1f ps, its input net at %.1f ps" \
-    [get_full_name $cell] $master $chosen $slew $input_slew]
+  puts $report [format "Upsized %s from %s to %s: loads from %.1f to %.1f ps" \
+    [get_full_name $cell] $master $best $original $best_slew]
 }
+puts $report "Upsized drivers: [dict size $upsized]; nets over the limit left to repair_design: $buffer_targets"
 
 # Only the upsized cells move
 proc legalize_changed {block reference} {

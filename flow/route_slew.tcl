@@ -82,10 +82,15 @@ foreach inst [$block getInsts] {
 # sends the whole design through detailed routing again, which moved other long
 # nets' detours by up to 14%, so every net over ECO_UPSIZE_SHARE percent of the
 # target steps up until its loads are under that share, or as far as it helps.
+# Without a pin over the limit nothing is upsized, since the whole-design
+# route would follow.
 set upsize_limit [expr {[design_slew_limit] * $::env(ECO_UPSIZE_SHARE) / 100.0}]
-set_max_transition $upsize_limit [current_design]
-set candidates [slew_violators]
-set_max_transition [design_slew_limit] [current_design]
+set candidates {}
+if {[llength $violators]} {
+  set_max_transition $upsize_limit [current_design]
+  set candidates [slew_violators]
+  set_max_transition [design_slew_limit] [current_design]
+}
 set violator_nets [dict create]
 foreach entry $violators {
   dict set violator_nets [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]] 1

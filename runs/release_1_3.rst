@@ -121,8 +121,8 @@ among the kept wires.
    the SRAM band and the lane channels: ``net11870`` (``place11870`` to the new
    ``wire17762``) with ``g_bank[0].u_user_bank.read_data[12]`` at y = 58.13 um
    from x = 67.6 to 87.8 um, ``net17761`` with ``net11558`` at y = 58.82 um from
-   x = 147.6 to 179.5 um, and four more such pairs. The markers stand every 4 um,
-   one for each global-route cell.
+   x = 147.6 to 179.5 um, and four more such pairs, with markers about every
+   4 um along each pair.
 
 3. Three more runs each changed one thing, and none cleared the shorts:
 
@@ -139,28 +139,84 @@ among the kept wires.
    that the guides decide it. The new buffers stand in the lane channels
    (``wire17758``, ``wire17760`` and ``wire17762`` at x = 118.3 um) and above
    the user banks of lanes 2 and 3 (x = 143 to 147 um), so each new net must
-   cross a queue bank on M6, the only horizontal layer over the SRAMs. That
-   band's M6 tracks carry the 528 bus bits at a pitch of two tracks besides the
-   straps.
+   cross a queue bank on M6, the only horizontal layer over the SRAMs.
+
+Cause
+~~~~~
+
+The route stage's guide of ``net11887`` (``place11887`` at x = 72.8 um to
+``tbus_out[375]`` at x = 190.4 um, both at y = 60 um) does not cross the band at
+its own height. It climbs on M5 to y = 97 um, runs east on M6 above the SRAMs'
+north edge and comes down on M5 at x = 184 um. The global router had seen the
+band's M6 rows as full. In the slew stage the incremental global route starts
+from the kept wires as blockages, one track each, on 0.57 um cells. Over the
+band the detailed router keeps one free track between long parallel M6 wires,
+so a row that the global router still counts as having room has none. The new
+nets were guided straight along such rows, and the detailed router could only
+short them there.
+
+Driver upsizing
+~~~~~~~~~~~~~~~
+
+The six pins over the limit are loads of four ``BUFx3`` drivers from placement
+repair. On the extracted parasitics, a larger buffer of the same threshold
+voltage brings their far pins under the limit with the wire unchanged::
+
+    place11870  BUFx3_SL 361.1 ps   BUFx6f 311.2   BUFx12f 289.8   BUFx16f 284.4
+    place12110  BUFx3_SL 351.1 ps   BUFx6f 297.7   BUFx12f 274.4   BUFx16f 268.7
+    place11887  BUFx3_SL 347.6 ps   BUFx6f 302.4   BUFx12f 281.9   BUFx16f 276.9
+    place10846  BUFx3_SL 314.3 ps   BUFx6f 272.9   BUFx12f 254.7   BUFx16f 250.1
+
+The slew stage now steps drivers up (``ECO_UPSIZE_BUF``, ``ECO_UPSIZE_INV``)
+before it buffers anything, and only a net that no size brings under 95% of the
+target is left to ``repair_design``. Three trials on this build's ``5_3_eco``
+database showed how such a net must then be routed:
+
+=============================================================  ==============================
+Route of the upsized nets                                      Result
+=============================================================  ==============================
+new incremental global route, detailed route among kept        72 violations (66 shorts on M6,
+wires                                                          straight rows over the band)
+upsized before the incremental mode, keeping the route         83 violations along the old
+stage's guides, detailed route among kept wires                guides, on M2 to M7
+the same guides, every signal wire removed and the whole       0 violations after 10 passes,
+design routed again                                            2,023 s
+=============================================================  ==============================
+
+The kept wires of the route stage's negotiation fill the old guides' tracks, so
+the upsized nets need the whole design routed with them. That route moves other
+long nets' detours, though. Extracted and checked again, the trial's result had
+15 pins over the limit, none of them before (``tbus_out[472]`` from 311.4 to
+334.8 ps, ``_092298_/B`` from 275.2 to 314.0 ps, up to 14%). The stage therefore
+upsizes every net with a load over 80% of the target (``ECO_UPSIZE_SHARE``, 250.9
+ps), until its loads are under that share or as far as a size helps. On this
+build that is 175 drivers, 41 of them to ``BUFx4`` and 26 to ``BUFx5``, and four
+to ``BUFx16f``. Clock nets are left alone.
 
 A split of long nets before detailed routing
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``GRT_MAX_WIRE_LENGTH`` (``flow/global_route.tcl``, off by default) passes a
-maximum wire length to the global-route stage's design-rule rounds, so that
-such nets get their buffers while every net is still routed together. A trial
-at 80 um from the repair stage's database, in a build folder of its own, stopped
-in the first round's incremental global route::
+``GRT_MAX_WIRE_LENGTH`` (``flow/global_route.tcl``) passes a maximum wire length
+to the global-route stage's design-rule rounds. At 80 um the first round's
+incremental route stopped with ``GRT-0183`` (heap underflow on ``net11844``). At
+100 um the stage ran to the end, in a build folder of its own from this build's
+repair-stage database:
 
-    [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
-    [ERROR GRT-0183] Net net11844: heap underflow during 3D maze routing.
+=====================================  ==============  ==============
+                                       No limit        100 um
+=====================================  ==============  ==============
+buffers of the design-rule rounds      about 1,100     2,267 and 536
+cells after global route               76,716          78,396
+global-route stage                     1,210 s         2,619 s
+setup at SS after global route        -13.0 ps        -58.8 ps
+routed, before the swaps               -21.4 ps        -37.0 ps
+after the swaps                        +35.0 ps        +35.2 ps
+slew pins over 313.6 ps after swaps    6               1 (378.2 ps)
+=====================================  ==============  ==============
 
-This is the global router's fault listed under Open items in the README (a
-repair buffer over an SRAM before legalization). A trial at 100 um, started
-after it, passed the first round's incremental global route and left 25 slew
-pins for the second (1,072 before the first, as in the flow's own run). It was
-still in the second round when the session ended, so whether its detailed route
-and slew stage come out clean is not known.
+It left one pin over the limit on a net of its own buffers (``wire19416/A``),
+cost 1,680 cells (2.2% of release 1.2's count, against the 2% target) and doubled
+the stage's time, so the limit stays off.
 
 What was not run
 ----------------

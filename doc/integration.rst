@@ -29,10 +29,9 @@ File                              Contents
 ================================  ==========================================================
 
 ``make signoff`` builds the same views before it runs sign-off, and sign-off's
-``rebuilt`` check compares them with the ones committed in ``views/``. Release
-1.3 has no views yet, since its flow does not reach a final database
-(``runs/release_1_3.rst``), so ``views/`` still holds release 1.1's and the
-check will fail until release 1.3's are committed. Each file's first line
+``rebuilt`` check compares them with the ones committed in ``views/``, which
+hold release 1.3's. The abstract equals release 1.1's, since the outline and
+pins are unchanged, and the timing models differ. Each file's first line
 says that ``make handoff`` generated it. The GDS, the netlists and the SPEF are
 built and never committed. Earlier releases keep their views at their own
 commits: release 1.0 at ``c339685``, release 1.1 at ``6ab37a1`` and release 1.2

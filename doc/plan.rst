@@ -373,10 +373,8 @@ on the tie net, its clock from ``core_clk`` through buffers alone, its SE on
 ``scan_en`` and its place on a chain, and every logic cell (taps, fill, macros and spares aside) lies within the 20 um
 limit (``SPARE_MAX_DISTANCE``). ``make placed-spares`` runs it on the placed
 database and ``make spare-record`` on the final one, as one of the routed checks of
-``make signoff``. The final database's record is to be committed as
-``runs/spare_cells.tsv`` with release 1.3's views, and the next ECO takes its
-spares from it. Release 1.3's flow does not reach a final database yet, so the
-figures below are those of the placed database.
+``make signoff``. The final database's record is committed as
+``runs/spare_cells.tsv``, and the next ECO takes its spares from it.
 ``make spare-record-probe`` writes one damaged copy of the placed database for
 each check, all on cluster ``c36``, whose loss keeps the worst distance under
 20 um. There are fourteen damages (a gate removed, the tie cell removed or
@@ -386,18 +384,20 @@ flop's D, clock, SE, scan input and scan output broken), and the distance limit
 is lowered to 15 um on the undamaged copy. Each must fail with its own line and
 without a traceback.
 
-===========================================  ==========================================
-Spare record                                 At placement
-===========================================  ==========================================
-complete clusters                            68 of 68
-spare cells, tie cells                       1,496, 68
-logic cells                                  69,409
-worst distance to a complete cluster         17.85 um (``_096781_`` at 131.73, 65.20 um)
-widest cluster, centre to farthest cell      2.95 um
-===========================================  ==========================================
+===========================================  ====================  ====================
+Spare record                                 At placement          Final database
+===========================================  ====================  ====================
+complete clusters                            68 of 68              68 of 68
+spare cells, tie cells                       1,496, 68             1,496, 68
+logic cells                                  69,409                75,154
+worst distance to a complete cluster         17.85 um              17.85 um
+widest cluster, centre to farthest cell      2.95 um               3.02 um
+===========================================  ====================  ====================
+
+The worst cell is ``_096781_`` at (131.73, 65.20) um in both.
 
 Sign-off's equivalence, structure and crossings checks passed on the placed
-database with the spares in place.
+database with the spares in place, and again in release 1.3's sign-off run.
 
 Example: ECO 1 on one cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -207,15 +207,15 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 75,155 cells (22 added, 0 removed, resized or moved), 9,482.0 um2, 57.21%; 49.83 mW; ECO stage 1,355 s
 
-   * - `release_1_3`_ (release 1.3, not signed off)
-     - ``4d070e9`` in this checkout; the slew stage's route at ``291e5cc`` to ``6165def``
-     - routed and swapped (``5_4_swap``); the slew stage's first round stops on 45 M6 shorts in four tries
-     - +35.0 / +134.8 after the swaps (-21.4 routed before them), flow's report
+   * - `release_1_3`_
+     - ``8fd15fb`` to ``c32a349`` from a clean clone (stopped twice in the slew stage for its fixes); ``make signoff SIGNOFF_FLAGS=--record`` again at ``35c8996`` with the views
+     - GDS, views, SIGNOFF PASS (29 passed), ``--release`` PASS (31 passed), own checks passed
+     - +30.6 / +138.6
      - 0
-     - +13.4 SS, -12.8 FF (one scan input, for the slew stage)
-     - 0 at global route; detailed route 0 violations in 7 passes; slew stage 45 shorts
-     - not reached
-     - 76,716 cells with 1,496 spares and 68 tie cells, 58% utilization at the route
+     - +15.7 SS, +7.8 TT, +2.6 FF
+     - 0; detailed route 0 violations; slew stage 175 drivers upsized and the design routed again, 0 violations
+     - 0 beyond stock rules; LVS pass
+     - 76,718 cells with 1,496 spares and 68 tie cells, 9,659.6 um2, 57.82%, SLVT 1.08%; 2,742 hold cells, 1,636 tree cells; 50.31 mW
 
 .. _eco1: eco1.rst
 .. _release_1_3: release_1_3.rst

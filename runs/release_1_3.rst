@@ -3,12 +3,10 @@ Release 1.3 build
 
 Release 1.3 is the next base-layer implementation: ECO 1 folded into the RTL,
 68 clusters of spare cells, and release 1.1's outline, pins, clocks and modes.
-One flow ran in this checkout from ``4d070e9`` on, four threads a stage and
-eight for routing. Later commits changed only the slew stage's route procedure
-(``flow/route_procs.tcl``, ``flow/route_slew.tcl``) and the records, so every
-stage up to ``5_4_swap`` is that of ``4d070e9``. The flow stops in the slew
-stage's first round, where the detailed route of the new buffers' nets leaves 45
-shorts on M6. Release 1.3 has no routed database yet and is not signed off.
+Its first flow, at ``4d070e9`` in this checkout, stopped in the slew stage on 45
+M6 shorts over the SRAM band (below). The slew stage now steps the drivers of
+long nets up in size and routes the whole design again when it does, and the
+release run went through to sign-off (Release run).
 
 Synthesis and floorplan
 -----------------------
@@ -71,10 +69,10 @@ on the placed database                                 whose ``odb`` names ``3_4
 ``.ci/run`` on a clean clone of ``32fcacb``            PASS, 748 s
 =====================================================  ======================================
 
-Flow
-----
+First flow
+----------
 
-Stage times (seconds)::
+Stage times of the flow at ``4d070e9`` (seconds)::
 
     1_synth 57   2_1_floorplan 4   2_2_pdn 41   2_3_scan 2   3_1_global_place 184
     3_2_clone 3   3_2_spares 2   3_3_stitch 4   3_4_place 28   3_5_report 41
@@ -202,31 +200,126 @@ incremental route stopped with ``GRT-0183`` (heap underflow on ``net11844``). At
 100 um the stage ran to the end, in a build folder of its own from this build's
 repair-stage database:
 
-=====================================  ==============  ==============
-                                       No limit        100 um
-=====================================  ==============  ==============
-buffers of the design-rule rounds      about 1,100     2,267 and 536
-cells after global route               76,716          78,396
-global-route stage                     1,210 s         2,619 s
-setup at SS after global route        -13.0 ps        -58.8 ps
-routed, before the swaps               -21.4 ps        -37.0 ps
-after the swaps                        +35.0 ps        +35.2 ps
-slew pins over 313.6 ps after swaps    6               1 (378.2 ps)
-=====================================  ==============  ==============
+======================================  ==============  ==============
+                                        No limit        100 um
+======================================  ==============  ==============
+buffers of the design-rule rounds       1,102 and 21    2,267 and 536
+cells after global route                76,716          78,396
+global-route stage                      1,210 s         2,619 s
+setup at SS after global route          -13.0 ps        -58.8 ps
+routed, before the swaps                -21.4 ps        -37.0 ps
+after the swaps                         +35.0 ps        +35.2 ps
+slew pins over 313.6 ps after swaps     6               1 (378.2 ps)
+======================================  ==============  ==============
 
 It left one pin over the limit on a net of its own buffers (``wire19416/A``),
 cost 1,680 cells (2.2% of release 1.2's count, against the 2% target) and doubled
 the stage's time, so the limit stays off.
 
-What was not run
-----------------
+Release run
+-----------
 
-No run got past ``5_5_slew_1``: no final database, GDS, hand-off views,
-sign-off on a routed database, routed checks or ``--release``. The spare record
-was read on ``5_3_eco.odb``, the routed database after the swaps. A slew-stage
-trial with ``ECO_BUFFER_MAX_WIRE_LENGTH=100`` made the same ten cells and was
-stopped before its route ended. The way forward is to keep the slew stage's new
-nets off full M6 rows over the SRAM band. Two ways are open: mend the bus
-stages' slew before detailed routing, where global and detailed route see them
-with every other net, or put the stage's buffers where their nets need not cross
-a queue bank.
+The release run started from an empty build folder in a clean clone of
+``8fd15fb`` at 19:59 (four threads a stage, eight for routing, and CI, a
+slew-stage trial and a global-route trial on the same machine). It was stopped
+twice in the slew stage to take later commits of ``flow/route_slew.tcl``:
+``3d74a88`` (upsize every net over 80% of the target) while the first round
+ran, and ``c32a349`` (upsize only in a round with a pin over the limit) at the
+start of the second round, which would otherwise have upsized 128 nets and routed
+the whole design once more. Neither commit changes a stage before the slew
+stage. The first round's database and SPEF of ``3d74a88`` were kept for
+``c32a349``, whose change does not touch a round with pins over the limit, by
+giving them a newer date; the first round's log was lost in the restart, and its
+report stands. ``make signoff SIGNOFF_FLAGS=--record`` then ran on to the end at
+``c32a349``: its sign-off run failed only ``rebuilt``, since ``views/`` still held
+release 1.1's views, and every routed check passed. With the views, the spare
+record and ``runs/signoff.csv`` committed (``35c8996``), ``make signoff
+SIGNOFF_FLAGS=--record`` ran again in the same clone and ran no flow stage, and
+``signoff run --release`` ran from this checkout on the same build.
+
+Stage times (seconds)::
+
+    1_synth 88   2_1_floorplan 4   2_2_pdn 58   2_3_scan 3   3_1_global_place 334
+    3_2_clone 2   3_2_spares 2   3_3_stitch 4   3_4_place 37   4_1_cts 250
+    4_2_repair 1266   5_1_global_route 1457   5_2_route 1835   5_3_eco 221
+    5_3_extract 36   5_4_swap 3   5_5_slew_1 1780   5_5_extract_1 31   5_5_slew_2 783
+    5_5_extract_2 37   5_5_slew_3 92   6_1_final 174   6_2_shift_report 115
+    6_3_gds 16   hand-off 383
+
+The stages took 9,011 s. From the start to the end of the first invocation's
+routed checks the clone ran 13,102 s (3 h 38 min), of which about 600 s went
+to slew-stage rounds that the two stops discarded and 2,160 s to the routed
+checks (the port-skew and slew reports take four to five minutes a corner on
+this netlist).
+
+Slew stage:
+
+=====  ===========================================  ==============================
+Round  Change                                       Route
+=====  ===========================================  ==============================
+1      6 pins over the limit, 350 pins over         every signal wire removed,
+       250.9 ps; 175 drivers upsized (41 to         whole design routed on its
+       ``BUFx4``, 26 to ``BUFx5``, 4 to             guides, 0 violations,
+       ``BUFx16f``), 84 pins given guides to        1,780 s
+       their nets; one delay cell for the hold
+       endpoint at -12.8 ps
+2      no pin over the limit; one delay cell for    changed nets among the kept
+       ``stage1_eligible/SI`` at -1.3 ps at FF      wires, 0 violations, 783 s
+3      nothing over the limit or short of hold      none
+=====  ===========================================  ==============================
+
+Final timing in the flow's report (func mode, extracted)::
+
+    corner check  clock            wns
+    slow   setup  core_clk        30.6
+    slow   setup  fab_clk        138.6
+    slow   hold   core_clk        15.7
+    fast   hold   core_clk         2.6
+    Cells 76718: LVT 72445 (94.4%), RVT 3463 (4.5%), SLVT 810 (1.1%)
+
+Sign-off of the first invocation (``c32a349``)::
+
+    FAIL  rebuilt      1 of 3 items passed, 1 s
+    SIGNOFF FAIL uls_rank (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
+
+Its figures against release 1.2's (``runs/signoff.csv``)::
+
+    setup_slack_ns  0.035097 -> 0.030642     hold_slack_ns   0.00146 -> 0.002561
+    cell_area_um2   9482     -> 9659.59      power_mw        49.8342 -> 50.3071
+    wire_length_um  677745   -> 683697       synth_cells     67661   -> 67661
+
+Routed checks of the first invocation, all passed::
+
+    PASS  SLVT share 1.08% of 75103 logic cells, spares and tie cells aside (limit 28%)
+    Overall: PASS   (stage report, least slack 32.2 ps over the 647 ps floor; fanout report, at most 24 loads)
+    PASS  3 of 3 reset runs on the 6_final.v, four-state
+    PASS  12 of 12 chains shift
+    Overall: PASS   (port skew at SS, TT and FF)
+    PASS  worst slew at SS 309.8 ps, 96.8% of its 320.0 ps limit (_091778_/A1)
+    PASS  worst slew at TT 283.0 ps, 88.4% of its 320.0 ps limit (u_tbus_pipe.tbus_out[375]$_DFF_P_/D)
+    PASS  worst slew at FF 280.9 ps, 87.8% of its 320.0 ps limit (wire17154/A)
+    PASS  spare cells of build/flow/6_final.odb: 68 complete clusters of 68, worst 17.85 um
+
+Second invocation at ``35c8996`` (no flow stage ran) and the release run::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    SIGNOFF PASS uls_rank: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+    signoff run signoff/uls_rank.toml --release (from the checkout, same build)
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uls_rank: 31 passed; not applicable: frozen, antenna, levels
+    1,771 s
+
+The two ran side by side. The second invocation's own routed checks were still
+running when the release was recorded, and the first invocation's passed on the
+same final database.
+
+What was not checked
+--------------------
+
+The power target (12.60 mW for all but the SRAMs) is missed at 12.82 mW, and no
+second implementation was tried to win it back. The SRAMs have typical views
+only, so their paths, power and IR drop are estimates, as sign-off notes on
+every run. The worked mapping of ECO 1 onto the spares was checked as logic, not
+routed as a metal-only ECO.

@@ -8,43 +8,86 @@ four metric lanes, a bitonic sorter and a top-16 merge, and applies grant messag
 to queues and averages. A 528-bit transport bus of another block passes through on
 its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
-![Routed layout from release 1.1's GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
+![Routed layout from release 1.3's GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
 
 ![Release 1.3's placed database: the SRAMs in black, cells coloured by unit (lanes blue, sorter orange, merge red, grant update green, BSR decoder purple, bus stages yellow), the 68 spare clusters in magenta](doc/images/placed.png)
 
 ## Status
 
-Release 1.3 is **not signed off**. It is the next base-layer implementation:
-release 1.2's function (a user with a zero rate is not eligible for a sweep's
-list, `doc/interface.rst`, Sweeps) is now in the RTL, 68 clusters of spare cells
-stand ready for metal-only ECOs (`doc/plan.rst`, Spare cells), and the outline,
-pins, clocks, modes, locked limits, latency and throughput are release 1.2's.
-The flow runs to the routed, threshold-voltage-swapped database (`5_4_swap`,
-setup +35.0 ps at SS in the flow's report) and stops in the slew stage's first
-round, where the route of the new buffers' nets leaves 45 shorts on M6 over the
-SRAM band (`runs/release_1_3.rst`). There is no final database, GDS, hand-off
-view or sign-off run of release 1.3 yet, and `views/` still holds release 1.1's
-views. `signoff/pending` lists the miss.
+Release 1.3 is signed off. It is the next base-layer implementation: release
+1.2's function (a user with a zero rate is not eligible for a sweep's list,
+`doc/interface.rst`, Sweeps) is in the RTL, 68 clusters of spare cells stand
+ready for metal-only ECOs (`doc/plan.rst`, Spare cells), and the outline, pins,
+clocks, modes, locked limits, latency and throughput are release 1.2's. The
+figures below come from its run (`runs/release_1_3.rst`), whose verdicts are in
+the section "Release 1.3". One target is missed: the power of all but the SRAMs
+is 12.82 mW against 12.60 mW (Open items).
 
 Release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`) stay signed off at their
 commits, and release 1.0 (`c339685`) buildable (the sections below).
 
-What release 1.3 has passed so far, from this checkout's build at `4d070e9`
-(the figures of later commits' runs name them):
+## Release 1.3
 
-| Target | Limit | Measured | Run or check |
+Release 1.3's figures come from one build in a clean clone with an empty build
+folder, four threads a stage and eight for routing (`runs/release_1_3.rst`,
+Release run). `make signoff SIGNOFF_FLAGS=--record` started at `8fd15fb` and
+was stopped twice in the slew stage to take that stage's fixes (`3d74a88`,
+`c32a349`); no earlier stage changed. At `c32a349` it ran to the end in 13,102 s
+from the clone's start (3 h 38 min, 9,011 s of flow stages): SIGNOFF FAIL on
+`rebuilt` alone, since `views/` still held release 1.1's views, and every
+routed check passed. With the views, the spare record and `runs/signoff.csv`
+committed, `make signoff SIGNOFF_FLAGS=--record` at `35c8996` ran no flow stage
+and gave SIGNOFF PASS (29 passed; lock, frozen, antenna, levels and record not
+applicable), and `signoff run signoff/uls_rank.toml --release` on the same build
+gave SIGNOFF PASS (31 passed, lock and record among them; frozen, antenna and
+levels not applicable) in 1,771 s. The second invocation's routed checks were
+still running when this release was recorded; the first invocation's ran on the
+same final database.
+
+Targets of release 1.3, each from the release 1.3 run beside release 1.2's:
+
+| Target | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|
-| Bench, coverage, mutants, fault | 12 runs pass; 90% lines and branches; 85% all, 70% control; `no_rate_term` caught | 16 of 16 items; 99.77% lines, 99.79% branches; 93.3%, control 100%; caught | `signoff run --only lock,design,bench,coverage,mutants,faults` |
-| Cases | the twelve locked folders | equal, and regenerated equal by `make cases-check` | `signoff lock`, CI |
-| Unit benches | pass on Verilator and Icarus | metric_lane (zero-rate rule checked on 785 and 776 rows with `se_index` 0), sorter, smoke pass | `make unit-test` |
-| Equivalence, structure, crossings, size | pass | pass on the placed database with the spares | `signoff run --only equiv,structure,crossings,size` on a copy of the configuration naming `3_4_place.odb` |
-| Outline | die 30,590 to 30,592 um2 | 198.774 x 153.900 um (30,591 um2), core 194.454 x 149.580 um, 53.59% at the floorplan | `CORE_SIZE`; `scripts/check_floorplan.py` |
-| Spare cells | every logic cell within 20 um of a complete cluster; 1.5 to 2% of cells | 68 of 68 clusters complete, 1,496 spares and 68 tie cells; worst 17.85 um on the placed and on the routed database (75,152 logic cells) | `make placed-spares`; `scripts/spare_record.py` on `5_3_eco.odb` |
-| Scan | 12 chains | 12 of 12 chains shift, 8,298 flops (68 spare flops on the ten core chains) | `make scan-sim` |
-| Placed checks, early sign-off | pass | pass | `make placed-check`, `make early` |
-| Setup at SS | at least +25 ps (configuration goal) | +71.6 ps after repair, -13.0 ps after global route, +35.0 ps after the swaps (flow's reports, not sign-off) | flow; no sign-off run |
-| Hold | at least 0 ps at SS, TT and FF | one endpoint at -12.8 ps at FF before the slew stage, which is where the flow mends it | flow; no sign-off run |
-| CI | pass | 748 s on `32fcacb`, 792 s on `de45873` | `.ci/run` on a clean clone with an empty HOME |
+| SIGNOFF PASS, `--release` PASS, `make routed-checks` | PASS, PASS, pass | PASS (29 passed), PASS (31 passed), pass | yes |
+| RTL is release 1.1's with the ECO patch; cases equal the locked folders | patch in `eco/` | `rtl/metric_lane.sv`'s rate term alone (`d9c6996`); twelve folders equal, `make cases-check` | yes |
+| Bench with `zero_rate`, gatesim, fault | 16 of 16, 24 of 24, caught | 16 of 16 items (twelve runs), gatesim 24 of 24, `no_rate_term` caught | yes |
+| Mutants and coverage at their bars | 93.3% (control 100%), 99.77% lines | 93.3% (control 100%), 99.77% lines and 99.79% branches | yes |
+| Spares 1.5 to 2% of the standard cells | none | 1,496 spares (1.95% of 76,718) and 68 tie cells | yes |
+| Every logic cell within 20 um of a complete cluster | none | 17.85 um (68 of 68 clusters complete, 75,154 logic cells), `make spare-record` | yes |
+| Bus fences, ties, outputs, spare flops, chains | none | four clusters in each bus fence; every gate tied and open; spare flops on the `core_clk` tree and on the core chains; 12 of 12 chains shift | yes |
+| core_clk setup at SS at least +25 ps (goal) | +35.1 ps | +30.6 ps | yes |
+| Setup at TT and FF, fab_clk | +221.7, +259.6 ps | +218.0, +265.3 ps; fab_clk +138.6 ps at SS | yes |
+| Hold at SS, TT and FF in both modes | +11.0, +6.2, +1.5 ps | +15.7, +7.8, +2.6 ps | yes |
+| Worst slew within 98% of its limit | 310.9 ps SS (97.1%), 280.2 TT, 278.8 FF | 309.8 ps SS (96.8%), 283.0 TT (88.4%), 280.9 FF (87.8%), `make slew-check` | yes |
+| IR drop within 3% per rail | 1.78%, 1.72% | 1.79%, 1.73% | yes |
+| Cells without spares within 2% of 75,155 | 75,155 | 75,154 (76,718 with the spares and their tie cells) | yes |
+| Power of all but the SRAMs at most 12.60 mW | 12.35 mW | 12.82 mW | no |
+| Outline, pins, stage floor, fanout rule | as release 1.1 | same die and abstract (the LEF equals release 1.1's); every stage over its 647 ps floor (least slack 32.2 ps); register fanout at most 24 | yes |
+| CI near 20 minutes | 637 s | 986 s on `3d74a88` | yes |
+
+Release 1.2 against release 1.3, both from their sign-off runs:
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Standard cells (with spares and their ties) | 75,155 | 76,718 |
+| Spares by kind | none | 68 clusters of INVx2 2, BUFx2 1, NAND2x1 3, AND2x2 3, NOR2x1 3, OR2x2 3, AND4x1, OR4x1, AOI21x1, OAI21x1, AOI22x1, XOR2x2 and SDFHx1 1 each, and a TIELOx1 |
+| Cell area, utilization | 9,482.0 um2, 57.21% | 9,659.6 um2 (162.6 of it spares and ties), 57.82% |
+| Setup SS / TT / FF | +35.1 / +221.7 / +259.6 ps | +30.6 / +218.0 / +265.3 ps |
+| Hold SS / TT / FF | +11.0 / +6.2 / +1.5 ps | +15.7 / +7.8 / +2.6 ps |
+| Worst slew SS / TT / FF | 310.9 / 280.2 / 278.8 ps | 309.8 / 283.0 / 280.9 ps |
+| Power on the workload (TT), total | 49.83 mW | 50.31 mW |
+| clock, sequential, combinational | 2.64, 3.70, 6.01 mW | 2.88, 3.78, 6.16 mW |
+| SRAMs, leakage | 37.48, 1.13 mW | 37.48, 1.13 mW |
+| IR drop VDD, VSS | 1.78%, 1.72% | 1.79%, 1.73% |
+| Wire length | 677,745 um | 683,697 um |
+| Clock-tree cells, hold cells | 1,402, 2,057 | 1,636, 2,742 |
+| Flow to GDS (stage times) | release 1.1's 6,516 s run | 9,011 s of stages (shared machine) |
+
+The power of all but the SRAMs rose by 0.47 mW. The 68 spare flops are leaves
+of the free-running `core_clk` tree, which took 234 more clock-tree cells
+(clock power +0.25 mW). The slew stage upsized 175 drivers of long nets
+(combinational power +0.15 mW), and the spare flops' own clock pins add to the
+sequential power.
 
 ## Release 1.2
 
@@ -178,7 +221,7 @@ this machine (`runs/baseline_1_0.rst`):
 
 Release 1.0 is commit `c339685`: the same design and constraints with release
 1.0's flow and views. Its figures stand in the Release 1.1 tables above and in
-`runs/release_1_0.rst`; `runs/signoff.csv` and `views/` now hold release 1.1's.
+`runs/release_1_0.rst`; `runs/signoff.csv` and `views/` now hold release 1.3's.
 
 - Release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
   `c339685` with an empty build folder. Verdict: SIGNOFF PASS (29 passed;
@@ -223,29 +266,39 @@ Sign-off:
 
 - The SRAMs have typical views only, so every SRAM timing path, the power and
   the IR drop are estimates (sign-off's notes say so on every run).
-- Hold at FF is +1.5 ps in releases 1.1 and 1.2 (release 1.0: +4.1 ps), on a scan shift
-  link inside one sorter stage. Hold repair works to 10 ps on placement
+- Hold at FF is +2.6 ps in release 1.3 (+1.5 ps in releases 1.1 and 1.2, +4.1 ps
+  in release 1.0), on a flop-to-flop path in the BSR decoder. Hold repair works to 10 ps on placement
   parasitics, and after routing the slew stage mends only endpoints below 0 ps,
   so a later change that lengthens a leaf clock net can take this below 0.
 
 Release 1.3:
 
-- The slew stage's first round leaves 45 shorts on M6 (`runs/release_1_3.rst`,
-  Slew stage). New guides for the nets of the shorts, a new route of the whole
-  design on its guides, and a higher M6 adjustment in the stage's global route
-  each left 45 to 50. A split of long nets in the global-route stage
-  (`GRT_MAX_WIRE_LENGTH` at 80 um) stopped with `GRT-0183`; at 100 um it passed
-  the first design-rule round and had not reached detailed routing when the
-  session ended. No final database,
-  GDS, view or sign-off run exists, and no routed own check has run on release
-  1.3.
-- The spare record has been read on the placed database and on the routed one
-  after the swaps, not on a final one; `runs/spare_cells.tsv` is not written yet.
-- Sign-off's equivalence, structure and crossings ran on the placed database
-  through a copy of the configuration, not in a whole run.
+- The power of all but the SRAMs is 12.82 mW on the workload, against the target
+  of 12.60 mW (release 1.2's 12.35 mW plus 2%). The 68 spare flops hang on the
+  free-running `core_clk` tree as the plan asks, which took 234 more clock-tree
+  cells (clock power 2.64 to 2.88 mW), and the slew stage's 175 upsized drivers
+  add to the combinational power (6.01 to 6.16 mW). Only this one implementation
+  was run, so no attempt to win the power back (a smaller spare-flop count, or
+  upsizing only the nets over the limit with more rounds) has been made.
+- Hold cells rose from 2,057 to 2,742 with the new placement and tree; their
+  cause has not been traced.
+- The release run was not one uninterrupted `make signoff`: it was stopped
+  twice in the slew stage to take fixes to `flow/route_slew.tcl`, and the first
+  round's database was kept for the last fix, which only changes a round without
+  pins over the limit (`runs/release_1_3.rst`, Release run).
+- The slew stage routes the whole design again when it upsizes a driver. That
+  moved other long nets' detours by up to 14% in a trial, so the stage upsizes
+  every net over 80% of the target first. A later change that leaves a net over
+  the limit after such a round costs another whole route.
 - The spare clusters in the north band's two outer columns stand in empty
   rows, since the placer leaves those corners free (`doc/images/placed.png`);
   they count toward the mix and serve no logic cell nearby.
+- Spare flops stand at 11 of the 20 core chain ends (`doc/design_review.rst`,
+  row 34), and the record fails if a later swap changes a spare flop's cell
+  (row 35).
+- `GRT_MAX_WIRE_LENGTH` stays off. At 80 um the global router stopped with
+  `GRT-0183`, and at 100 um it cost 1,680 cells and 46 ps of setup at global
+  route.
 - Releases 1.1 and 1.2 fail lock at their commits, as the lock now holds release
   1.3's cases and bench list. Every other check there is unchanged.
 
@@ -270,8 +323,9 @@ Implementation:
 Flow and hand-off:
 
 - The slew stage's guard for a net left dont_touch after repair has not been
-  seen to act. The route's retry after `DRT-1231` acted once in the release 1.3
-  build, after its fix (it now reads the pin from the router's log lines).
+  seen to act. The route's retry after `DRT-1231` acted in the first release
+  1.3 build and in the slew-stage trials (it reads the pin from the router's
+  log lines); the release run's whole-design route did not meet the error.
 
 Verification:
 

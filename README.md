@@ -63,7 +63,7 @@ Targets of release 1.3, each from the release 1.3 run beside release 1.2's:
 | Cells without spares within 2% of 75,155 | 75,155 | 75,154 (76,718 with the spares and their tie cells) | yes |
 | Power of all but the SRAMs at most 12.60 mW | 12.35 mW | 12.82 mW | no |
 | Outline, pins, stage floor, fanout rule | as release 1.1 | same die and abstract (the LEF equals release 1.1's); every stage over its 647 ps floor (least slack 32.2 ps); register fanout at most 24 | yes |
-| CI near 20 minutes | 637 s | 986 s on `3d74a88` | yes |
+| CI near 20 minutes | 637 s | 986 s on `3d74a88`, 1,125 s on `35c8996` (each beside sign-off runs) | yes |
 
 Release 1.2 against release 1.3, both from their sign-off runs:
 

@@ -174,7 +174,7 @@ $(STITCH_DB): $(SPARES_DB) flow/scripts/stitch.py $(DB_SCRIPTS)
 # 8. Detailed placement, then placed timing with the stage and fanout reports
 export STAGE_CLOCK := core_clk
 export STAGE_FLOOR_PCT := 55
-export STAGE_ASIDE := capture sweep
+export STAGE_ASIDE := capture
 PLACE_DB := $(FLOW_DIR)/3_4_place.odb
 PLACE_REPORT := $(REPORTS_DIR)/3_place_timing.txt
 

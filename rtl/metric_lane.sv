@@ -1,17 +1,16 @@
 // Metric lane: turns one user read of a sweep into the sort key {M, ~user}, one user per cycle.
 // We register the SRAM outputs untouched, then find the eligibility, the rate and
 // weight[lcg] + bias - L(avg) in stage 1, and L(rate), the sum and its clamp in stage 2.
-// The sweep parameters are latched on param_load, so configuration packets that follow
-// never change a sweep in flight; every input takes the same LATENCY cycles.
+// The sweep parameters come from sweep control's snapshot for this lane, which holds them
+// for the whole sweep; every input takes the same LATENCY cycles.
 module metric_lane (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         param_load,
-  input  logic [7:0]   param_group,
-  input  logic [8:0]   param_prb,
-  input  logic [63:0]  param_weights,
-  input  logic [11:0]  param_bias,
+  input  logic [7:0]   sweep_group,
+  input  logic [8:0]   sweep_prb,
+  input  logic [63:0]  sweep_weights,
+  input  logic [11:0]  sweep_bias,
   input  logic         read_valid,
   input  logic         read_first,
   input  logic         read_last,
@@ -25,27 +24,6 @@ module metric_lane (
 );
 
   localparam int LATENCY = 3;
-
-  // Sweep parameters
-  logic        parameter_clk;
-  logic [7:0]  sweep_group;
-  logic [8:0]  sweep_prb;
-  logic [63:0] sweep_weights;
-  logic [11:0] sweep_bias;
-
-  clock_gate u_parameter_gate (
-    .clk        (clk),
-    .enable     (param_load),
-    .test_enable(scan_en),
-    .gated_clk  (parameter_clk)
-  );
-
-  always_ff @(posedge parameter_clk) begin
-    sweep_group <= param_group;
-    sweep_prb <= param_prb;
-    sweep_weights <= param_weights;
-    sweep_bias <= param_bias;
-  end
 
   // SRAM capture
   logic         capture_clk;

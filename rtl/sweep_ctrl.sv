@@ -1,7 +1,7 @@
-// Accepts sweep requests and hands the sweep's parameters to the lanes.
+// Accepts sweep requests and holds the sweep's parameters for the lanes.
 // A sweep is accepted when the previous sweep's list has left the block; group and tag are
-// kept for the list header until then. Acceptance latches group, PRB budget, weights and bias
-// and pulses each lane's own param_load, so every lane takes its own copy.
+// kept for the list header until then. Acceptance loads group, PRB budget, weights and bias
+// into one snapshot register for each lane, which the lane reads for the whole sweep.
 module sweep_ctrl (
   input  logic            clk,
   input  logic            rst,
@@ -17,7 +17,6 @@ module sweep_ctrl (
   output logic            sweep_busy,
   output logic [7:0]      sweep_group,
   output logic [7:0]      sweep_tag,
-  output logic [3:0]      lane_param_load,
   output logic [3:0][7:0] lane_group,
   output logic [3:0][8:0] lane_prb,
   output logic [3:0][63:0] lane_weights,
@@ -52,46 +51,32 @@ module sweep_ctrl (
     sweep_tag <= request_tag;
   end
 
-  // Sweep parameters, one copy that every lane latches on its own param_load
-  logic [7:0]  param_group;
-  logic [8:0]  param_prb;
-  logic [63:0] param_weights;
-  logic [11:0] param_bias;
-  logic        param_clk;
-
-  clock_gate u_param_gate (
-    .clk        (clk),
-    .enable     (sweep_accept),
-    .test_enable(scan_en),
-    .gated_clk  (param_clk)
-  );
-
-  always_ff @(posedge param_clk) begin
-    param_group <= request_group;
-    param_prb <= request_prb;
-    param_weights <= weights;
-    param_bias <= bias;
-  end
-
-  // Per-lane load pulses
+  // Per-lane parameter snapshots
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    (* keep *)
-    logic param_load;
+    logic        snapshot_clk;
+    logic [7:0]  snapshot_group;
+    logic [8:0]  snapshot_prb;
+    logic [63:0] snapshot_weights;
+    logic [11:0] snapshot_bias;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        param_load <= 1'b0;
-      end else begin
-        param_load <= sweep_accept;
-      end
+    clock_gate u_snapshot_gate (
+      .clk        (clk),
+      .enable     (sweep_accept),
+      .test_enable(scan_en),
+      .gated_clk  (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      snapshot_group <= request_group;
+      snapshot_prb <= request_prb;
+      snapshot_weights <= weights;
+      snapshot_bias <= bias;
     end
 
-    assign lane_param_load[i] = param_load;
-    assign lane_group[i] = param_group;
-    assign lane_prb[i] = param_prb;
-    assign lane_weights[i] = param_weights;
-    assign lane_bias[i] = param_bias;
+    assign lane_group[i] = snapshot_group;
+    assign lane_prb[i] = snapshot_prb;
+    assign lane_weights[i] = snapshot_weights;
+    assign lane_bias[i] = snapshot_bias;
   end
 
 endmodule

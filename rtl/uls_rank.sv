@@ -229,7 +229,6 @@ module uls_rank (
   logic             list_release;
   logic [7:0]       sweep_group;
   logic [7:0]       sweep_tag;
-  logic [3:0]       lane_param_load;
   logic [3:0][7:0]  lane_group;
   logic [3:0][8:0]  lane_prb;
   logic [3:0][63:0] lane_weights;
@@ -250,7 +249,6 @@ module uls_rank (
     .sweep_busy     (sweep_busy),
     .sweep_group    (sweep_group),
     .sweep_tag      (sweep_tag),
-    .lane_param_load(lane_param_load),
     .lane_group     (lane_group),
     .lane_prb       (lane_prb),
     .lane_weights   (lane_weights),
@@ -308,11 +306,10 @@ module uls_rank (
       .clk          (core_clk),
       .rst          (unit_reset[RESET_LANE+i]),
       .scan_en      (scan_en),
-      .param_load   (lane_param_load[i]),
-      .param_group  (lane_group[i]),
-      .param_prb    (lane_prb[i]),
-      .param_weights(lane_weights[i]),
-      .param_bias   (lane_bias[i]),
+      .sweep_group  (lane_group[i]),
+      .sweep_prb    (lane_prb[i]),
+      .sweep_weights(lane_weights[i]),
+      .sweep_bias   (lane_bias[i]),
       .read_valid   (lane_read_valid[i]),
       .read_first   (lane_read_first[i]),
       .read_last    (lane_read_last[i]),

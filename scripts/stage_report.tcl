@@ -176,7 +176,7 @@ if {![dict size $stages]} {
   lappend lines "No registers found in [join $units {, }]"
   set pass 0
 }
-lappend lines "Aside: [join $aside {, }] (SRAM capture and sweep parameter copies are no pipeline stages)"
+lappend lines "Aside: [join $aside {, }] (SRAM capture), and paths from or to ports, which are not register to register"
 lappend lines "Overall: [expr {$pass ? "PASS" : "FAIL"}]"
 
 if {[info exists ::env(STAGE_REPORT)]} {

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned about 50,000 placed cells; this is a ceiling at twice that
-cells = 100000
+# planned size: about 50,000 placed cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0

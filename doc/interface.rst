@@ -64,13 +64,13 @@ queue estimate and every user record is zero, so every user is detached.
 Configuration registers
 -----------------------
 
-=================  ======  =======  ===============================================
+=================  ======  =======  ========================================================
 Register           Bits    Reset    Meaning
-=================  ======  =======  ===============================================
-``weight[0..7]``   8 each  0        metric weight of each LCG, in 1/16 of log2
-``bias``           12      2048     metric offset
+=================  ======  =======  ========================================================
+``weight[0..7]``   8 each  0        metric weight of each LCG, unsigned, in 1/16 of log2
+``bias``           12      2048     metric offset, unsigned
 ``avg_shift``      4       5        averaging shift ``k`` of the update pass
-=================  ======  =======  ===============================================
+=================  ======  =======  ========================================================
 
 The s_bsr stream
 ----------------
@@ -159,9 +159,11 @@ has ``s_grant_first`` high and carries ``group`` in ``data[7:0]``. Each followin
 beat is one entry with ``user`` in ``data[9:0]`` and ``served`` (bytes) in
 ``data[63:32]``. The last beat has ``s_grant_last`` high. A message has 0 to 16
 entries, so a header with ``s_grant_last`` high is a message with no entries.
+Other bits of the header and entry beats are ignored.
 
 A complete message starts one update pass over ``group`` with the ``avg_shift``
-value that is in force when its header beat is accepted. Entries for one user add
+value that is in force when its header beat is accepted (a shift packet taken in
+the same cycle is not yet in force). Entries for one user add
 up. Every sum and every single ``served`` value is saturated at 262143 (18 bits).
 An entry whose user is not attached or not in ``group`` is dropped.
 
@@ -182,7 +184,8 @@ order by ``ceil(s / 256)`` units: LCG 0 loses ``min(q0, r)``, the rest ``r``
 goes on to LCG 1, and so on up to LCG 7. Units left after LCG 7 are dropped.
 
 Messages with more than 16 entries, and framing errors (see below), are dropped
-whole: no pass runs.
+whole: no pass runs, and ``s_grant_ready`` is low for at most two cycles after
+the message's last beat.
 
 The m_topk stream
 -----------------
@@ -262,13 +265,15 @@ Order of requests
 Each stream is served in order. Across the two input streams the order is the
 order in which each packet's last beat is accepted: a request whose last beat is
 accepted in an earlier cycle takes effect first, and in the same cycle the grant
-message goes first. Every list is the one that the model gives when the requests
+message goes first. A sweep request and the last beat of a grant message are
+never taken in the same cycle. Every list is the one that the model gives when the requests
 are applied one after the other in that order. In particular:
 
 * A sweep request is accepted only once the previous sweep's list has left the
   block (its last beat transferred), every earlier s_bsr packet has taken effect,
   and no accepted grant message of the same group is still waiting for its update
-  pass or running it. Until then ``s_bsr_tready`` stays low.
+  pass or running it. Until then ``s_bsr_tready`` stays low. Once they hold, a
+  waiting sweep request is taken within three cycles.
 * A BSR or user configuration accepted after a grant message sees the result of
   that message's pass. One accepted before it is applied before the pass.
 * A grant message accepted after a sweep request of the same group is applied
@@ -278,7 +283,8 @@ are applied one after the other in that order. In particular:
   result, because the pass changes only users of its own group.
 * A weights or shift packet changes nothing in a sweep or pass already accepted.
 * Only one grant message is held at a time. ``s_grant_ready`` stays low from the
-  last beat of a complete message until its pass ends.
+  last beat of a complete message until its pass ends. A sweep of its group can
+  be taken up to one cycle before ``s_grant_ready`` rises, and it sees the pass.
 
 Where two requests cannot meet on the same user (different users, or a grant and
 a sweep of different groups), their order is free and does not change any list.
@@ -289,8 +295,8 @@ Throughput and latency
 A sweep reads four users a cycle and takes 256 read cycles. From the cycle after
 the sweep request is accepted to the transfer of the list's last beat, with
 ``m_topk_tready`` high, a sweep takes at most 296 cycles. An update pass takes
-about 520 cycles, and a BSR or user configuration about 6 cycles when the
-memories are free.
+about 520 cycles. A short BSR or user configuration takes about 6 cycles, and a
+long BSR about 13, when the memories are free.
 
 Reset
 -----
@@ -298,10 +304,10 @@ Reset
 ``core_rst_n`` is asynchronous and active low. It must stay low for at least 4
 rising edges of ``core_clk``, while ``core_clk`` runs.
 
-* From the second rising edge of ``core_clk`` after ``core_rst_n`` falls (the third
-  if it falls inside the setup window of the first), ``s_bsr_tready``,
-  ``s_grant_ready`` and ``m_topk_tvalid`` are low, and no transfer completes on any
-  of the three streams until the reset is over.
+* ``s_bsr_tready``, ``s_grant_ready`` and ``m_topk_tvalid`` fall at the second
+  rising edge of ``core_clk`` after ``core_rst_n`` falls (the third if it falls
+  inside the setup window of the first), so a transfer can still complete at that
+  edge and none after it on any of the three streams until the reset is over.
 * After ``core_rst_n`` rises, the block clears every queue estimate and user record
   (256 cycles) and sets the configuration registers to their reset values. The two
   readies stay low until the clear is done. A list that was being sent is lost,

@@ -23,7 +23,7 @@ Data flow
    s_bsr ──► bsr_decoder ──► cfg_regs                 s_grant ──► grant_update
                   │  jobs          │ weights, bias            │ pass
                   ▼                ▼                          ▼
-              bank_seq ◄──── sweep_ctrl ─── param_load ──► metric_lane x4
+              bank_seq ◄──── sweep_ctrl ─── snapshots ───► metric_lane x4
                   │  row r                                    │ key {M, ~user}
                   ▼                                           ▼
    4 x sram_queue, 4 x sram_user ──── read data ──► lanes ──► sort_quad ─► bitonic_sort16
@@ -95,14 +95,16 @@ Bank sequencer
 
 ``bank_seq`` owns all eight SRAM ports and runs one job at a time.
 
-===========  =====================================================  =========
-Job          What it does                                           Cycles
-===========  =====================================================  =========
-clear        writes zero to every row after reset                   256
-sweep reads  reads row r of all banks in cycle r                    256
-update pass  reads and writes row r of all banks, two cycles a row  about 520
-decoder job  read-modify-write of one user's queue or user row      about 6
-===========  =====================================================  =========
+===========  ==========================================================  ===================
+Job          What it does                                                Cycles
+===========  ==========================================================  ===================
+clear        writes zero to every row after reset                        256
+sweep reads  reads row r of all banks in cycle r                         256
+update pass  reads and writes row r of all banks, two cycles a row       about 520
+decoder job  read-modify-write of one user's queue or user row, which    about 6, and 4 more
+             a long BSR precedes with four cycles of index lookup (two   for a long BSR
+             LCGs a cycle)
+===========  ==========================================================  ===================
 
 The order of jobs follows the order rules of the interface description. A sweep of
 another group pauses a running pass at the next row boundary, after the rows in

@@ -39,11 +39,10 @@ module metric_lane_tb;
   logic         clk = 1'b0;
   logic         rst;
   logic         scan_en;
-  logic         param_load;
-  logic [7:0]   param_group;
-  logic [8:0]   param_prb;
-  logic [63:0]  param_weights;
-  logic [11:0]  param_bias;
+  logic [7:0]   lane_group;
+  logic [8:0]   lane_prb;
+  logic [63:0]  lane_weights;
+  logic [11:0]  lane_bias;
   logic         read_valid;
   logic         read_first;
   logic         read_last;
@@ -61,11 +60,10 @@ module metric_lane_tb;
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .param_load   (param_load),
-    .param_group  (param_group),
-    .param_prb    (param_prb),
-    .param_weights(param_weights),
-    .param_bias   (param_bias),
+    .sweep_group  (lane_group),
+    .sweep_prb    (lane_prb),
+    .sweep_weights(lane_weights),
+    .sweep_bias   (lane_bias),
     .read_valid   (read_valid),
     .read_first   (read_first),
     .read_last    (read_last),
@@ -247,6 +245,7 @@ module metric_lane_tb;
   // Checker state
   expected_t expected[$];
   sweep_t    active_sweep;
+  int        last_due = 0;
   int        cycle = 0;
   int        errors = 0;
   int        checked = 0;
@@ -304,7 +303,6 @@ module metric_lane_tb;
   // Drivers, changed at the falling edge
   task automatic idle_cycle();
     @(negedge clk);
-    param_load = 1'b0;
     read_valid = 1'b0;
     read_first = 1'(next_random());
     read_last = 1'(next_random());
@@ -313,26 +311,16 @@ module metric_lane_tb;
     user_row = 'x;
   endtask
 
+  // Stage 1 reads the sweep inputs, so a new sweep waits until the last key of the previous one is out.
+  // Holding a sweep's parameters against later configuration is left to sweep control.
   task automatic load_sweep(input sweep_t sweep);
+    while (cycle <= last_due) begin
+      idle_cycle();
+    end
     @(negedge clk);
-    param_load = 1'b1;
-    {param_group, param_prb, param_weights, param_bias} = sweep;
+    {lane_group, lane_prb, lane_weights, lane_bias} = sweep;
     read_valid = 1'b0;
     active_sweep = sweep;
-    @(negedge clk);
-    param_load = 1'b0;
-    if (!scan_en) begin
-      param_group = 8'(next_random());
-      param_prb = 9'(next_random());
-      param_weights = {next_random(), next_random()};
-      param_bias = 12'(next_random());
-    end
-  endtask
-
-  // An open parameter gate loads the parameter inputs every cycle, so we hold them while scan_en is high
-  task automatic toggle_scan();
-    {param_group, param_prb, param_weights, param_bias} = active_sweep;
-    scan_en = ~scan_en;
   endtask
 
   task automatic read_row(input logic [127:0] queue, input logic [31:0] record, input logic [9:0] user,
@@ -340,7 +328,6 @@ module metric_lane_tb;
     expected_t entry;
     logic      candidate;
     @(negedge clk);
-    param_load = 1'b0;
     read_valid = 1'b1;
     read_first = first;
     read_last = last;
@@ -353,6 +340,7 @@ module metric_lane_tb;
              32'(cycle + LATENCY), reference_key(queue, record, user, active_sweep), first, last};
     if (!rst) begin
       expected.push_back(entry);
+      last_due = cycle + LATENCY;
     end
   endtask
 
@@ -485,7 +473,7 @@ module metric_lane_tb;
           idle_cycle();
         end
         if (pick(40) == 0) begin
-          toggle_scan();
+          scan_en = ~scan_en;
         end
         record = random_record(sweep_group(sweep));
         read_row(random_queue(), record, 10'(next_random()), row == 0, row == length - 1);
@@ -503,7 +491,6 @@ module metric_lane_tb;
     expected_t tail;
     @(negedge clk);
     rst = value;
-    param_load = 1'b0;
     read_valid = 1'b0;
     // Rows that would leave the lane after this cycle are lost
     while (value && expected.size() != 0) begin
@@ -534,7 +521,6 @@ module metric_lane_tb;
   initial begin
     rst = 1'b1;
     scan_en = 1'b0;
-    param_load = 1'b0;
     read_valid = 1'b0;
     read_first = 1'b0;
     read_last = 1'b0;

@@ -175,6 +175,7 @@ $(STITCH_DB): $(SPARES_DB) flow/scripts/stitch.py $(DB_SCRIPTS)
 export STAGE_CLOCK := core_clk
 export STAGE_FLOOR_PCT := 55
 export STAGE_ASIDE := capture
+export STAGE_SHOWN := sweep_ctrl
 PLACE_DB := $(FLOW_DIR)/3_4_place.odb
 PLACE_REPORT := $(REPORTS_DIR)/3_place_timing.txt
 

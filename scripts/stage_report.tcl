@@ -38,6 +38,7 @@ if {$standalone} {
 source flow/paths.tcl
 
 set units $::env(FANOUT_UNITS)
+set shown $::env(STAGE_SHOWN)
 set aside $::env(STAGE_ASIDE)
 set period [get_property [get_clocks $::env(STAGE_CLOCK)] period]
 set floor [expr {$period * $::env(STAGE_FLOOR_PCT) / 100.0}]
@@ -57,7 +58,7 @@ set hierarchy [lsort -decreasing -command {apply {{a b} {
 proc unit_of {name} {
   foreach entry $::hierarchy {
     lassign $entry path module
-    if {[string first "$path." $name] == 0 && $module in $::units} {
+    if {[string first "$path." $name] == 0 && ($module in $::units || $module in $::shown)} {
       return $module
     }
   }
@@ -140,8 +141,20 @@ foreach register [all_registers -edge_triggered] {
 # a stage's ten worst endpoints counts. Clock arrivals come last: any query of the timer
 # frees the path ends.
 set propagated [get_property [get_clocks $::env(STAGE_CLOCK)] is_propagated]
+set judged {}
+set printed {}
 foreach key [lsort [dict keys $stages]] {
+  if {[lindex $key 0] in $shown} {
+    lappend printed $key
+  } else {
+    lappend judged $key
+  }
+}
+foreach key [concat $judged $printed] {
   lassign $key unit stage
+  if {$key eq [lindex $printed 0]} {
+    lappend lines "Printed, not judged ([join $shown {, }], outside the lanes, sorter and merge):"
+  }
   set paths [find_timing_paths -path_delay max -from $starts -to [dict get $stages $key] \
     -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -161,7 +174,9 @@ foreach key [lsort [dict keys $stages]] {
       lassign $summary slack summary_delay start end cells fanout
     }
   }
-  if {$stage in $aside} {
+  if {$unit in $shown} {
+    set result shown
+  } elseif {$stage in $aside} {
     set result aside
   } elseif {$delay >= $floor} {
     set result PASS
@@ -172,7 +187,7 @@ foreach key [lsort [dict keys $stages]] {
   lappend lines [format "%-16s %-14s %6s %8.1f %8.1f %5d %6d  %s -> %s" \
     $unit $stage $result $delay $slack $cells $fanout $start $end]
 }
-if {![dict size $stages]} {
+if {![llength $judged]} {
   lappend lines "No registers found in [join $units {, }]"
   set pass 0
 }

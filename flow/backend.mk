@@ -112,7 +112,7 @@ $(ECO_DB): $(ROUTE_DB) $(ECO_SWAPS) flow/scripts/apply_swaps.py
 # leave over their slew limit, delay cells on the hold endpoints that they leave
 # short, and a detailed route of the changed nets among the kept wires. With no
 # such net the database passes unchanged. A round's result is extracted and
-# checked by the next round, since the new routes can come out long; the third
+# checked by the next round, since the new routes can come out long; the last
 # round only checks.
 export SLEW_TARGET := 313.6
 # Drivers of the nets over ECO_UPSIZE_SHARE percent of the target step up
@@ -126,7 +126,10 @@ export ECO_UPSIZE_SHARE := 80
 export ECO_BUFFER_SLEW_MARGIN := 20
 export ECO_BUFFER_MAX_WIRE_LENGTH := 50
 export ECO_ROUTE_ATTEMPTS := 4
-export ECO_SLEW_ROUNDS := 3
+# Each whole-design route moves other long nets' detours, so a round can leave a
+# few new pins just over the target (release 1.4: 59, 43, then 3); four rounds
+# may change the design and the fifth only checks.
+export ECO_SLEW_ROUNDS := 5
 SLEW_DB := $(FLOW_DIR)/5_5_slew.odb
 SLEW_INPUTS := flow/route_slew.tcl flow/route_procs.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl flow/timing_report.tcl \
   $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
@@ -139,13 +142,16 @@ $(FLOW_DIR)/5_5_slew_1.odb: $(ECO_DB) $(ECO_SPEF) $(SLEW_INPUTS)
 $(FLOW_DIR)/5_5_slew_%.spef: $(FLOW_DIR)/5_5_slew_%.odb flow/eco_extract.tcl
 	$(call run_stage,5_5_extract_$*,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
 
-$(FLOW_DIR)/5_5_slew_2.odb: $(FLOW_DIR)/5_5_slew_1.odb $(FLOW_DIR)/5_5_slew_1.spef $(SLEW_INPUTS)
-	$(call slew_round,2,$<,$(FLOW_DIR)/5_5_slew_1.spef,$@)
+SLEW_ROUND_NUMBERS := $(shell seq 1 $(ECO_SLEW_ROUNDS))
 
-$(FLOW_DIR)/5_5_slew_3.odb: $(FLOW_DIR)/5_5_slew_2.odb $(FLOW_DIR)/5_5_slew_2.spef $(SLEW_INPUTS)
-	$(call slew_round,3,$<,$(FLOW_DIR)/5_5_slew_2.spef,$@)
+define slew_round_rule
+$(FLOW_DIR)/5_5_slew_$(1).odb: $(FLOW_DIR)/5_5_slew_$(2).odb $(FLOW_DIR)/5_5_slew_$(2).spef $(SLEW_INPUTS)
+	$$(call slew_round,$(1),$$<,$(FLOW_DIR)/5_5_slew_$(2).spef,$$@)
+endef
+$(foreach round,$(wordlist 2,$(ECO_SLEW_ROUNDS),$(SLEW_ROUND_NUMBERS)),\
+  $(eval $(call slew_round_rule,$(round),$(shell expr $(round) - 1))))
 
-$(SLEW_DB): $(FLOW_DIR)/5_5_slew_3.odb
+$(SLEW_DB): $(FLOW_DIR)/5_5_slew_$(ECO_SLEW_ROUNDS).odb
 	cp $< $@
 
 # 15. Fill, final views and final timing in both modes
@@ -187,8 +193,9 @@ $(FINAL_GDS): $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS)
 .PHONY: backend backend_times
 backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
-BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap 5_5_slew_1 \
-  5_5_extract_1 5_5_slew_2 5_5_extract_2 5_5_slew_3 6_1_final 6_2_shift_report 6_3_gds
+BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap \
+  $(foreach round,$(SLEW_ROUND_NUMBERS),5_5_slew_$(round) $(if $(filter $(ECO_SLEW_ROUNDS),$(round)),,5_5_extract_$(round))) \
+  6_1_final 6_2_shift_report 6_3_gds
 
 backend_times:
 	@cat $(foreach stage,$(BACKEND_STAGES),$(LOG_DIR)/$(stage).time)

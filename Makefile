@@ -20,7 +20,7 @@ groute: $(GLOBAL_ROUTE_DB)
 
 route: $(ROUTE_DB)
 
-eco: $(SLEW_DB)
+eco: $(SLEW_SWAP_DB)
 
 final: $(FINAL_DB) $(FINAL_REPORTS)
 

@@ -154,7 +154,28 @@ $(foreach round,$(wordlist 2,$(ECO_SLEW_ROUNDS),$(SLEW_ROUND_NUMBERS)),\
 $(SLEW_DB): $(FLOW_DIR)/5_5_slew_$(ECO_SLEW_ROUNDS).odb
 	cp $< $@
 
-# 15. Fill, final views and final timing in both modes
+# 15. The swaps of step 13 again on the slew stage's result. Each whole-design
+# route of the slew stage moves long nets, and release 1.4's three routes took
+# setup at SS from +35.3 to +20.2 ps. Swaps keep every wire, so no route follows.
+# The reports go to a folder of their own, since flow/route_eco.tcl names them
+# after step 13.
+SLEW_SPEF := $(FLOW_DIR)/5_6_extract.spef
+SLEW_SWAPS := $(FLOW_DIR)/5_6_eco_swaps.txt
+SLEW_SWAP_REPORTS := $(REPORTS_DIR)/5_6_eco
+SLEW_SWAP_DB := $(FLOW_DIR)/5_6_swap.odb
+
+$(SLEW_SPEF): $(SLEW_DB) flow/eco_extract.tcl
+	$(call run_stage,5_6_extract,INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/eco_extract.tcl)
+
+$(SLEW_SWAPS): $(SLEW_DB) $(SLEW_SPEF) flow/route_eco.tcl flow/slew.tcl flow/session.tcl flow/repair_sdc.tcl \
+  flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+	$(call run_stage,5_6_eco,mkdir -p $(SLEW_SWAP_REPORTS) && REPORTS_DIR=$(SLEW_SWAP_REPORTS) INPUT_DB=$< \
+	  ECO_SPEF=$(SLEW_SPEF) SWAP_LIST=$@ $(OPENROAD_ROUTE) flow/route_eco.tcl)
+
+$(SLEW_SWAP_DB): $(SLEW_DB) $(SLEW_SWAPS) flow/scripts/apply_swaps.py
+	$(call run_stage,5_6_swap,INPUT_DB=$< SWAP_LIST=$(SLEW_SWAPS) OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scripts/apply_swaps.py)
+
+# 16. Fill, final views and final timing in both modes
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_SPEF := $(FLOW_DIR)/6_final.spef
@@ -162,7 +183,7 @@ SHIFT_SDC := constraints/uls_rank.shift.sdc
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_REPORTS := $(REPORTS_DIR)/6_final_func.txt $(REPORTS_DIR)/6_final_shift.txt
 
-$(FINAL_DB): $(SLEW_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
+$(FINAL_DB): $(SLEW_SWAP_DB) flow/final.tcl flow/session.tcl flow/timing_report.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS)
 	$(call run_stage,6_1_final,INPUT_DB=$< OUTPUT_DB=$@ MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/final.tcl)
 
 # The functional report, the DEF, the netlist and the SPEF come with the database
@@ -195,7 +216,7 @@ backend: $(FINAL_GDS) $(FINAL_REPORTS)
 
 BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_route 5_3_extract 5_3_eco 5_4_swap \
   $(foreach round,$(SLEW_ROUND_NUMBERS),5_5_slew_$(round) $(if $(filter $(ECO_SLEW_ROUNDS),$(round)),,5_5_extract_$(round))) \
-  6_1_final 6_2_shift_report 6_3_gds
+  5_6_extract 5_6_eco 5_6_swap 6_1_final 6_2_shift_report 6_3_gds
 
 backend_times:
 	@cat $(foreach stage,$(BACKEND_STAGES),$(LOG_DIR)/$(stage).time)

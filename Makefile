@@ -37,7 +37,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff model-test cases-check bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
-# Full sign-off from a clean checkout: release 1.3 to GDS and its hand-off
+# Full sign-off from a clean checkout: the block to GDS and its hand-off
 # views (which sign-off compares with the committed ones in views/), the
 # command, then our own checks on the routed design. Every part runs, and any
 # failure fails the target.

@@ -30,12 +30,12 @@ File                              Contents
 
 ``make signoff`` builds the same views before it runs sign-off, and sign-off's
 ``rebuilt`` check compares them with the ones committed in ``views/``, which
-hold release 1.3's. The abstract equals release 1.1's, since the outline and
+hold release 1.4's. The abstract equals release 1.1's, since the outline and
 pins are unchanged, and the timing models differ. Each file's first line
 says that ``make handoff`` generated it. The GDS, the netlists and the SPEF are
 built and never committed. Earlier releases keep their views at their own
-commits: release 1.0 at ``c339685``, release 1.1 at ``6ab37a1`` and release 1.2
-(ECO 1) at ``3592bfa``.
+commits: release 1.0 at ``c339685``, release 1.1 at ``6ab37a1``, release 1.2
+(ECO 1) at ``3592bfa`` and release 1.3 at ``f336231``.
 
 The timing read-back reads the netlist without physical cells, the SPEF and the
 written SDC of one mode in OpenSTA's own binary with the SS libraries. It fails
@@ -150,23 +150,25 @@ so both figures are estimates.
 Engineering changes
 -------------------
 
-Release 1.3 is a new implementation of the block from its RTL, with ECO 1's
-zero-rate term in the lanes. Its outline, pins, clocks, modes, limits,
-latency and throughput are those of releases 1.1 and 1.2, so a floorplan built
-with either takes release 1.3 as it is, with its own timing models, netlist,
-SPEF and GDS. Its base layers are new. Release 1.2 was release 1.1's routed
-database with 22 cells added by ECO 1.
+Release 1.4 is a new implementation of the block from its RTL. It is release
+1.3's function with one register row fewer: the lanes read sweep control's
+per-lane parameter snapshots and keep no copy of their own. Its outline, pins,
+clocks, modes, latency and throughput are those of releases 1.1 to 1.3, so a
+floorplan built with any of them takes release 1.4 as it is, with its own timing
+models, netlist, SPEF and GDS. Its base layers are new. Release 1.3 was the
+first base with ECO 1's zero-rate term in the RTL, and release 1.2 was release
+1.1's routed database with 22 cells added by ECO 1.
 
-Release 1.3 carries 68 clusters of spare cells for later metal-only ECOs, spread
+Release 1.4 carries 68 clusters of spare cells for later metal-only ECOs, spread
 so that every logic cell lies within 20 um of a complete cluster (``plan.rst``,
 Spare cells). The spare gates have their inputs tied low and their outputs open,
 and the spare flops sit on the core clock tree and the core scan chains, so they
 draw leakage and some clock power but change no function. The spare record
 (``runs/spare_cells.tsv``, written by ``scripts/spare_record.py`` through
-``make spare-record`` from the final database and committed with release 1.3's
+``make spare-record`` from the final database and committed with release 1.4's
 views) lists every spare with its cluster, cell, place and tie net.
 
-A later change to release 1.3 is made as a metal-only ECO on its final database.
+A later change to release 1.4 is made as a metal-only ECO on its final database.
 The ECO takes its spares from the spare record. The edit moves their inputs from
 the tie net to the logic, connects their outputs, and writes the list of nets
 that it changed. Only those nets lose their wires and are routed again among the
@@ -174,8 +176,8 @@ kept ones. Every tie net that loses a pin must be on that list, because moving a
 input off the tie net changes the tie net too. Otherwise its old wire still lands
 on the moved pin and shorts it to the new net. The ECO adds no repair cell and
 removes no fill, and a sign-off configuration of its own judges it with the base
-layers of release 1.3's final database frozen. Only the block's metal and via
-layers change, and the SoC takes the ECO's views in place of release 1.3's.
+layers of release 1.4's final database frozen. Only the block's metal and via
+layers change, and the SoC takes the ECO's views in place of release 1.4's.
 
 The scripts in ``eco/``, which ECO 1 used, stay as the start of that flow, and
 ``eco/README.rst`` gives what they do and what a metal-only ECO must change in
@@ -184,13 +186,14 @@ and cells, and afterwards they release only what they held, so the spare gates
 and tie cells are still dont_touch when the spare record checks the ECO's
 result.
 
-``make backend handoff`` builds release 1.3 and its views, and ``make signoff``
+``make backend handoff`` builds release 1.4 and its views, and ``make signoff``
 signs it off and runs our own checks on the routed design, the spare record
 (``make spare-record``) among them. ``make placed-spares`` checks the spares of the
 placed database, and ``make spare-record-probe`` shows that each of those checks
-fails on a copy with its own damage, and the distance check on a tighter limit. Releases 1.1 and 1.2 are built
-from their commits (``6ab37a1`` and ``3592bfa``), where ``make signoff`` builds
-release 1.1 and, at ``3592bfa``, ECO 1 on it.
+fails on a copy with its own damage, and the distance check on a tighter limit.
+Releases 1.1, 1.2 and 1.3 are built from their commits (``6ab37a1``, ``3592bfa``
+and ``f336231``), where ``make signoff`` builds release 1.1, at ``3592bfa`` ECO 1
+on it, and at ``f336231`` release 1.3.
 
 Not checked
 -----------

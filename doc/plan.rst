@@ -121,15 +121,23 @@ Each lane computes, for one user a cycle, the queue sum ``Q`` (19 bits), the low
 non-empty LCG, the rate ``min(SE x prb, 256 Q)`` (17 bits), the two fixed-point logs,
 and the 12-bit metric, as the interface description defines them. The logs use a
 leading-zero count, a normalising shift and the 16-entry table ``T``, with truncation,
-so ``L`` of an 18-bit value is at most 287 (9 bits). The sweep's group, PRB budget,
-weights and bias are copied into each lane when the sweep request is accepted, so a
-configuration packet behind the request never reaches a sweep in flight.
+so ``L`` of an 18-bit value is at most 287 (9 bits).
+
+When a sweep request is accepted, ``sweep_ctrl`` loads the sweep's group, PRB
+budget, weights and bias (93 bits) into one snapshot register for each lane, and
+the lane reads its snapshot directly in stage 1. A configuration packet behind the
+request therefore never reaches a sweep in flight. Each snapshot sits behind its
+own clock gate, so synthesis keeps the four copies and the placer puts each next
+to its lane. A single register read by all four lanes would put the hop across
+the die (394.6 ps to lane 2 in release 1.3) in front of stage 1's PRB multiplier
+and weight mux. A sweep is accepted only after the previous list has left the
+block, so a snapshot never changes under a lane that still holds users.
 
 From release 1.2 a user is eligible only when its rate is non-zero, so a user
 with ``se_index`` 0, or any user in a sweep with ``prb`` 0, is left out of the list.
 The lane ANDs ``rate_nonzero = (|capture_se_index) & (|sweep_prb)`` into the input
 of the eligibility register (``stage1_eligible``). Release 1.2 made this change as
-an ECO on release 1.1's routed database, and release 1.3 has it in the RTL.
+an ECO on release 1.1's routed database, and the RTL has it from release 1.3.
 
 The sort key is ``{M, ~user}``, 22 bits. Ties go to the lower user ID and no two
 keys are equal, so the order is total and the list is unique.
@@ -180,8 +188,12 @@ about 250 ps. The stage budget at 1,176 ps is::
 
 which is three compare-exchange layers. Every register-to-register stage in the
 lanes, sorter and merge must also use at least 55% of the period (647 ps), since a
-stage with slack spends a flop row across a wide datapath. The logic therefore goes
-into few full stages. Where a stage boundary falls inside a compare-exchange layer,
+stage with slack spends a flop row across a wide datapath. Only the SRAM capture
+registers and paths from or to ports are set aside. The logic therefore goes
+into few full stages. The stage into the sweep snapshots carries no logic, because
+their inputs are registers of the decoder and ``cfg_regs``. It belongs to sweep
+control, outside the rule's units, and the stage report prints it on its own line
+without judging it. Where a stage boundary falls inside a compare-exchange layer,
 the compare result is registered with the data, one copy for each group of at most
 24 loads.
 
@@ -258,12 +270,12 @@ of cells, so its core is 194.454 by 149.580 um (29,087 um2) and the die 198.774 
 153.900 um, with the SRAM band 84 um tall and 163 um wide and the lane channels 15.7 um.
 
 That outline is frozen. The SoC floorplan holds the block at release 1.1's size, and
-release 1.3 keeps its outline, pins, clocks and modes. The folded RTL synthesizes to
-7,922 um2 of cells against release 1.1's 8,019 um2 (8,563.8 against 8,660.8 um2 with
+release 1.4 keeps its outline, pins, clocks and modes. Its RTL synthesizes to
+7,934 um2 of cells against release 1.1's 8,019 um2 (8,568.8 against 8,660.8 um2 with
 scan flops), and the rule above would shrink the core to 193.752 by 149.040 um.
 ``CORE_SIZE`` in ``flow/flow.mk`` therefore sets release 1.1's core, and the
-floorplan report gives the size computed from the cells beside it. Release 1.3
-comes to 53.59% at the floorplan, before the spare cells, which add 162.6 um2
+floorplan report gives the size computed from the cells beside it. Release 1.4
+comes to 53.60% at the floorplan, before the spare cells, which add 162.6 um2
 (about 0.6 points).
 
 The plan follows the data flow. BSRs and grants enter on the north edge, the SRAMs
@@ -303,7 +315,7 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Spare cells
 -----------
 
-Release 1.3 is the base for later metal-only ECOs. Such a change can rewire cells
+Release 1.4 is the base for later metal-only ECOs. Such a change can rewire cells
 and lengthen wires, but it cannot add or move a cell, so the gates a fix needs must
 already stand near the logic it touches. The flow places 68 clusters of spare cells
 over the standard-cell area, with the SRAMs and their halos aside, so that every
@@ -391,34 +403,38 @@ Spare record                                 At placement          Final databas
 ===========================================  ====================  ====================
 complete clusters                            68 of 68              68 of 68
 spare cells, tie cells                       1,496, 68             1,496, 68
-logic cells                                  69,409                75,154
-worst distance to a complete cluster         17.85 um              17.85 um
-widest cluster, centre to farthest cell      2.95 um               3.02 um
+logic cells                                  69,920                75,464
+worst distance to a complete cluster         17.81 um              17.82 um
+widest cluster, centre to farthest cell      2.63 um               3.85 um
 ===========================================  ====================  ====================
 
-The worst cell is ``_096781_`` at (131.73, 65.20) um in both.
+The worst cell is ``_097343_`` at (131.38, 64.94) um at placement and
+``_102532_`` at (66.58, 65.47) um in the final database.
 
-Sign-off's equivalence, structure and crossings checks passed on the placed
-database with the spares in place, and again in release 1.3's sign-off run.
+Sign-off's equivalence, structure and crossings checks passed on release 1.3's
+placed database with the spares in place, and again in release 1.4's sign-off
+run.
 
 Example: ECO 1 on one cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 1's term shows what a cluster can do. Suppose release 1.3 had been built
-without it. The flops of ``capture_se_index`` and ``sweep_prb`` have only QN, so
-with ``s0`` to ``s3`` the QN outputs of ``capture_se_index`` and ``p0`` to ``p8``
-those of ``sweep_prb``, ten spares of one cluster rebuild the input of
-``stage1_eligible``. ``low`` is the cluster's own tie net.
+ECO 1's term shows what a cluster can do. Suppose release 1.4 had been built
+without it. The flops of ``capture_se_index`` and of the lane's PRB snapshot
+(``u_sweep_ctrl.lane_prb``) have only QN, so with ``s0`` to ``s3`` the QN outputs
+of ``capture_se_index`` and ``p0`` to ``p8`` those of the snapshot, ten spares
+rebuild the input of ``stage1_eligible``. ``low`` is the cluster's own tie net.
 
-In lane 3 the three groups of flops lie apart: ``capture_se_index`` near
-(160.9, 52.6) um, ``sweep_prb`` near (183.8, 75.0) um and ``stage1_eligible`` at
-(144.8, 78.7) um. No cluster is within 20 um of all of them. Cluster ``c15``, at
-(156.4, 75.4) um, is the best single choice, 14.9 um from ``stage1_eligible`` and
-29.7 um from the farthest ``sweep_prb`` flop. The gates can also be split, the
-``AND4x1`` in ``c14`` beside ``capture_se_index`` (4.5 um), the prb reduction in
-``c67`` beside ``sweep_prb`` (5.6 um) and the last two gates in ``c19`` beside
-``stage1_eligible`` (7.4 um). This trades the short input wires for two
-cluster-to-cluster wires of 38 and 50 um.
+In lane 3 of release 1.4's final database the flops lie apart. Bits 0 and 1 of
+``capture_se_index`` stand near (156.8, 72.5) um and bits 2 and 3 near
+(161.0, 38.0) um, the PRB snapshot (``lane_prb[35:27]``) near (161.0, 75.0) um
+and ``stage1_eligible`` at (151.2, 85.7) um. No cluster is within 20 um of all
+of them. The best single cluster, ``c14`` at (156.4, 54.3) um, is 36.6 um from
+``stage1_eligible``. Split over two clusters, the ``AND4x1`` goes in ``c14``
+(23.1 um from the farthest ``capture_se_index`` flop) and the other nine gates
+in ``c15`` at (156.3, 75.2) um, 7.5 um from the farthest snapshot flop and
+15.6 um from ``stage1_eligible``, with one cluster-to-cluster wire (``z_se``)
+of 21 um. The distances are Manhattan, from cluster centre to cell centre
+(``runs/spare_cells.tsv``).
 
 ===========  ===================================  =====================================
 Spare        Inputs                               Output
@@ -437,7 +453,7 @@ Spare        Inputs                               Output
 
 The last two gates give ``~z_se & prb_nz & eligible``, the old eligibility with the
 rate term. The mapping was checked against ``eligible & rate_nonzero`` over all
-2^14 combinations of its inputs. The cluster's other twelve spares stay free for
+2^14 combinations of its inputs. The two clusters' other spares stay free for
 another fix.
 
 Power grid
@@ -516,12 +532,16 @@ legalized.
 
 The routed ECO swaps threshold voltages, faster for setup (to a 35 ps margin) and
 slew and slower for hold, so that no wire changes. A net that stays over its slew
-limit with the fastest driver is long from a detour, and the slew stage buffers it
-and routes only the changed nets among the kept wires. Its result is extracted and
-checked again, up to three rounds, because the new routes can come out long too.
-The same rounds put delay cells on any hold endpoint that the swaps leave below
-0 ps at SS or FF, with every other net kept, since routing moves leaf clock
-arrivals that the repair timed on placement parasitics.
+limit with the fastest driver is long from a detour. In a round with such a net,
+the slew stage steps up the drivers of every net over 80% of the limit, buffers
+the nets that a stronger driver cannot mend, and routes the whole design again on
+its guides, because routing the changed nets alone among the kept wires left
+shorts over the SRAM band. Its result is extracted and checked again, up to five
+rounds with the last only checking, because each whole-design route moves other
+long nets too. The same rounds put delay cells on any hold endpoint that the swaps
+leave below 0 ps at SS or FF, since routing moves leaf clock arrivals that the
+repair timed on placement parasitics. The routes take some setup slack, so the
+swaps run once more on the slew stage's result.
 LVT comes first (flops and clock buffers), SLVT only where a path needs it and on
 at most 28% of cells, and RVT where slack allows, for leakage.
 
@@ -529,15 +549,15 @@ Release 1.2 was made as an ECO on release 1.1's routed database, with release
 1.1's RTL, flow scripts, model, bench and cases left as they were. New cells went in
 front of the eligibility registers, were legalized with every start cell locked,
 and only the nets that gained or lost a pin were routed again (``runs/eco1.rst``,
-commit ``3592bfa``). Release 1.3 folds that change into the RTL, model and cases,
+commit ``3592bfa``). Release 1.3 folded that change into the RTL, model and cases,
 and the release flow builds it whole.
 
-A functional change after release 1.3 is a metal-only ECO on its final database.
+A functional change after release 1.4 is a metal-only ECO on its final database.
 It rewires spares taken from the spare record and routes only the nets that its
 edit lists, among the kept wires. It adds no repair cell, removes no fill, and is
-signed off with release 1.3's base layers frozen (``integration.rst``, Engineering
+signed off with release 1.4's base layers frozen (``integration.rst``, Engineering
 changes, and ``eco/README.rst``). Such a change can lengthen a wire but cannot move
-a cell, so release 1.3 keeps at least 25 ps of setup slack at SS, a goal of its
+a cell, so release 1.4 keeps at least 25 ps of setup slack at SS, a goal of its
 sign-off configuration. Hold stays at or above 0 at SS, TT and FF in both modes,
 with the 8 ps hold uncertainty as its margin. We set no higher hold floor, because
 raising the placed repair margin from 10 to 14 ps would cost about 1,500 to 2,000

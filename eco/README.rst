@@ -5,7 +5,7 @@ These scripts change a released routed database in place. Every cell of the star
 database is held by name, and only the nets that the change touches are routed
 again among the kept wires. ECO 1 (release 1.2, commit ``3592bfa``) used them on
 release 1.1's final database, with make rules of its own (``eco/eco.mk`` at that
-commit) and a start-cell record written by its netlist edit. At release 1.3 no
+commit) and a start-cell record written by its netlist edit. At release 1.4 no
 make rule calls them. They read their inputs from the environment
 (``INPUT_DB``, ``START_CELLS``, and for a round ``ECO_ROUND`` and ``ECO_SPEF``),
 and their settings (``ECO_ROUTE_ATTEMPTS``, ``ECO_BUFFER_SLEW_MARGIN`` and the
@@ -38,14 +38,14 @@ The wire removal and the changed-net route with its DRT-1231 retry live in
 Metal-only ECOs
 ---------------
 
-A change to release 1.3 must leave its base layers as they are. The scripts were
+A change to release 1.4 must leave its base layers as they are. The scripts were
 written for ECO 1, which added and legalized new cells. For a metal-only ECO the
 first point below holds already, and the others need changes first:
 
 * The spare gates and tie cells keep their dont_touch. ``hold_for_repair``
   records the nets and cells that it sets dont_touch, the release clears only
   those, and ``release_all`` stops unless exactly the dont_touch cells and nets
-  that the hold found are left. In release 1.3 these are the 1,428 spare gates
+  that the hold found are left. In release 1.4 these are the 1,428 spare gates
   and the 68 tie cells, and no net.
 * Gates come from the spare record (``runs/spare_cells.tsv``, written by
   ``scripts/spare_record.py``), not from new cells. Nothing is created or
@@ -64,6 +64,6 @@ first point below holds already, and the others need changes first:
   spare buffer or inverter pair from a nearby cluster.
 * ``check_start_cells`` accepts a threshold-voltage swap, which changes an implant
   layer. A metal-only ECO must accept no change of cell.
-* The ECO's own sign-off configuration names release 1.3's final database as the
+* The ECO's own sign-off configuration names release 1.4's final database as the
   start of its ``[frozen]`` table, with ``base_layers`` in ``keep``. That check
   allows no cell added, removed, moved or changed, fill included.

@@ -217,8 +217,19 @@ by 10%, so every SRAM path figure is an estimate.
      - 0 beyond stock rules; LVS pass
      - 76,718 cells with 1,496 spares and 68 tie cells, 9,659.6 um2, 57.82%, SLVT 1.08%; 2,742 hold cells, 1,636 tree cells; 50.31 mW
 
+   * - `release_1_4`_
+     - ``c51ace4`` to ``c950b87`` from a clean clone (stopped in the slew stage's third round and in its sign-off for the fixes); ``signoff run --release`` at ``7614752`` with the views
+     - GDS, views, SIGNOFF PASS (``--release``, 31 passed), own checks passed
+     - +35.6 / +167.4
+     - 0
+     - +13.0 SS, +7.6 TT, +2.1 FF
+     - 0; detailed route 0 violations; slew stage three whole-design routes (188, 34 and 19 drivers upsized), 0 violations; 20 cells swapped after it
+     - 0 beyond stock rules; LVS pass
+     - 77,028 cells with 1,496 spares and 68 tie cells, 9,628.0 um2, 57.71%, SLVT 1.09%; 2,894 hold cells, 1,535 tree cells; 50.12 mW
+
 .. _eco1: eco1.rst
 .. _release_1_3: release_1_3.rst
+.. _release_1_4: release_1_4.rst
 .. _eco_cases: eco_cases.rst
 .. _release_1_1: release_1_1.rst
 .. _trial_1_1: trial_1_1.rst

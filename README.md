@@ -8,86 +8,101 @@ four metric lanes, a bitonic sorter and a top-16 merge, and applies grant messag
 to queues and averages. A 528-bit transport bus of another block passes through on
 its own clock. The target is signed-off GDS on ASAP7 at 850 MHz.
 
-![Routed layout from release 1.3's GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
+![Routed layout from release 1.4's GDS: metals M1 to M9 in their own colours; the eight SRAMs on the south edge show only the grid's straps, since the kit gives them no layout](doc/images/routed.png)
 
-![Release 1.3's placed database: the SRAMs in black, cells coloured by unit (lanes blue, sorter orange, merge red, grant update green, BSR decoder purple, bus stages yellow), the 68 spare clusters in magenta](doc/images/placed.png)
+![Release 1.4's placed database: the SRAMs in black, cells coloured by unit (lanes blue, sorter orange, merge red, grant update green, BSR decoder purple, bus stages yellow), the 68 spare clusters in magenta](doc/images/placed.png)
 
 ## Status
 
-Release 1.3 is signed off. It is the next base-layer implementation: release
-1.2's function (a user with a zero rate is not eligible for a sweep's list,
-`doc/interface.rst`, Sweeps) is in the RTL, 68 clusters of spare cells stand
-ready for metal-only ECOs (`doc/plan.rst`, Spare cells), and the outline, pins,
-clocks, modes, locked limits, latency and throughput are release 1.2's. The
-figures below come from its run (`runs/release_1_3.rst`), whose verdicts are in
-the section "Release 1.3". One target is missed: the power of all but the SRAMs
-is 12.82 mW against 12.60 mW (Open items).
+Release 1.4 is signed off. It is release 1.3 with one register row fewer: sweep
+control loads one parameter snapshot for each lane when it accepts a sweep, and
+the lanes read it directly, so every register-to-register stage in the lanes,
+sorter and merge now meets the stage rule with only SRAM capture and ports set
+aside (`doc/plan.rst`, Metric lane). Function, ports, latency, throughput,
+outline, pins, clocks, modes and the spare clusters are release 1.3's. The
+figures below come from its run at `c950b87` (`runs/release_1_4.rst`). Two
+targets are missed: the block places 77,028 cells against the requirements'
+about 50,000, and the power of all but the SRAMs is 12.63 mW against 12.60 mW
+(Open items).
 
-Release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`) stay signed off at their
-commits, and release 1.0 (`c339685`) buildable (the sections below).
+Release 1.3 (`f336231`), release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`)
+stay signed off at their commits, and release 1.0 (`c339685`) buildable (the
+sections below).
+
+## Release 1.4
+
+Release 1.4's figures come from one build in a clean clone with an empty build
+folder, four threads a stage and eight for routing (`runs/release_1_4.rst`,
+Release run). `make signoff SIGNOFF_FLAGS=--record` started at `c51ace4` and
+was stopped twice: in the slew stage's third round, which only checked and found
+three pins just over the target, and in its sign-off, since the final setup at
+SS (+20.2 ps) was under the +25 ps goal. The slew stage now allows five rounds
+(`835d1bd`), and the threshold-voltage swaps run again after it (`c950b87`).
+Neither change touches an earlier stage or the first two slew rounds, so their
+results were kept. The second swaps ran from a make file with `c950b87`'s rules
+before the clone took that commit, which then found them up to date. At
+`c950b87` the run went to the end: SIGNOFF FAIL on `rebuilt` alone, since
+`views/` still held release 1.3's views, and every routed check passed. With the
+views and `runs/signoff.csv` committed (`7614752`), `signoff run
+signoff/uls_rank.toml --release` from this checkout on the same build gave
+SIGNOFF PASS (31 passed, lock and record among them; frozen, antenna and levels
+not applicable) in 927 s.
+
+Targets of release 1.4, each from the release 1.4 run beside release 1.3's:
+
+| Target | Release 1.3 | Release 1.4 | Met |
+|---|---|---|---|
+| SIGNOFF PASS, `--release` PASS, `make routed-checks` | PASS (29 passed), PASS (31 passed), pass | FAIL on `rebuilt` alone before the views were committed, then `--release` PASS (31 passed); routed checks pass | yes |
+| Stage rule: every register-to-register stage in the lanes, sorter and merge at least 55% of the period (646.8 ps), only SRAM capture and ports aside | the lanes' parameter copy row at 394.6 ps, which the report set aside; with only SRAM capture aside it fails (`runs/release_1_4.rst`) | every stage over the floor, the shortest at 1,003.6 ps (`bitonic_sort16 batch`); sweep control's snapshot stage printed at 494.4 ps | 1.3 no, 1.4 yes |
+| About 50,000 placed cells (requirements) | 76,718 placed, 75,154 without the spares and their ties | 77,028 placed, 75,464 without the spares and their ties | no |
+| Function, ports, list timing, latency (9), merge (2) and sweep overhead (21) unchanged; locked bench and cases pass as they are | as release 1.2 | bench 16 of 16 items, gatesim 24 of 24, sweep overhead 21 cycles, `no_rate_term` caught; twelve case folders equal (`make cases-check`) | yes |
+| Mutants and coverage at their bars | 93.3% (control 100%), 99.77% lines, 99.79% branches | 93.3% (control 100%), 99.76% lines, 99.79% branches | yes |
+| Spares 1.5 to 2% of the standard cells, every logic cell within 20 um of a complete cluster | 1,496 (1.95%) and 68 ties, 17.85 um | 1,496 (1.94% of 77,028) and 68 ties, 17.82 um (68 of 68 clusters complete), `make spare-record` | yes |
+| core_clk setup at SS at least +25 ps (goal) | +30.6 ps | +35.6 ps | yes |
+| Setup at TT and FF, fab_clk | +218.0, +265.3 ps; fab_clk +138.6 ps at SS | +218.3, +268.9 ps; fab_clk +167.4 ps at SS | yes |
+| Hold at SS, TT and FF in both modes | +15.7, +7.8, +2.6 ps | +13.0, +7.6, +2.1 ps | yes |
+| Worst slew within 98% of its limit | 309.8 ps SS (96.8%), 283.0 TT, 280.9 FF | 305.0 ps SS (95.3%), 264.6 TT (82.7%), 268.7 FF (84.0%), `make slew-check` | yes |
+| IR drop within 3% per rail | 1.79%, 1.73% | 1.79%, 1.73% | yes |
+| Power of all but the SRAMs at most 12.60 mW | 12.82 mW | 12.63 mW | no |
+| Outline, pins, fanout rule | as release 1.1 | same die and abstract (the LEF equals release 1.3's); register fanout at most 24 (`make routed-checks`) | yes |
+| CI near 20 minutes | 986 s on `3d74a88`, 1,125 s on `35c8996` | 686 s on `7614752`, beside a sign-off run | yes |
+
+Release 1.3 against release 1.4, both from their sign-off runs:
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Standard cells (with spares and their ties) | 76,718 | 77,028 |
+| Synthesized cells (`synth_units.txt`), flops | 67,063, 8,198 | 67,551, 8,101 |
+| Cell area, utilization | 9,659.6 um2, 57.82% | 9,628.0 um2, 57.71% |
+| Setup SS / TT / FF | +30.6 / +218.0 / +265.3 ps | +35.6 / +218.3 / +268.9 ps |
+| Hold SS / TT / FF | +15.7 / +7.8 / +2.6 ps | +13.0 / +7.6 / +2.1 ps |
+| Worst slew SS / TT / FF | 309.8 / 283.0 / 280.9 ps | 305.0 / 264.6 / 268.7 ps |
+| Power on the workload (TT), total | 50.31 mW | 50.12 mW |
+| clock, sequential, combinational | 2.88, 3.78, 6.16 mW | 2.89, 3.77, 5.97 mW |
+| SRAMs, leakage | 37.48, 1.13 mW | 37.49, 1.13 mW |
+| IR drop VDD, VSS | 1.79%, 1.73% | 1.79%, 1.73% |
+| Wire length | 683,697 um | 665,019 um |
+| Clock-tree cells, hold cells | 1,636, 2,742 | 1,535, 2,894 |
+| Flow to GDS (stage times) | 9,011 s | 8,119 s of stages, 4,203 of them in the slew stage |
+
+The size target is missed because the sorter, merge and update pass came out two
+to three times their estimates (`doc/plan.rst`, Units: 19,974 synthesized cells
+against 11,000, 14,292 against 6,500 and 13,351 against 4,000), and two lanes
+would not reach the figure either (about 5,500 synthesized cells fewer). The
+size check of sign-off reads the synthesized netlist against the locked planned
+size: 65,299 logic cells, within its 75,000.
 
 ## Release 1.3
 
-Release 1.3's figures come from one build in a clean clone with an empty build
-folder, four threads a stage and eight for routing (`runs/release_1_3.rst`,
-Release run). `make signoff SIGNOFF_FLAGS=--record` started at `8fd15fb` and
-was stopped twice in the slew stage to take that stage's fixes (`3d74a88`,
-`c32a349`); no earlier stage changed. At `c32a349` it ran to the end in 13,102 s
-from the clone's start (3 h 38 min, 9,011 s of flow stages): SIGNOFF FAIL on
-`rebuilt` alone, since `views/` still held release 1.1's views, and every
-routed check passed. With the views, the spare record and `runs/signoff.csv`
-committed, `make signoff SIGNOFF_FLAGS=--record` at `35c8996` ran no flow stage
-and gave SIGNOFF PASS (29 passed; lock, frozen, antenna, levels and record not
-applicable), and `signoff run signoff/uls_rank.toml --release` on the same build
-gave SIGNOFF PASS (31 passed, lock and record among them; frozen, antenna and
-levels not applicable) in 1,771 s. The second invocation's routed checks were
-still running when this release was recorded; the first invocation's ran on the
-same final database.
-
-Targets of release 1.3, each from the release 1.3 run beside release 1.2's:
-
-| Target | Release 1.2 | Release 1.3 | Met |
-|---|---|---|---|
-| SIGNOFF PASS, `--release` PASS, `make routed-checks` | PASS, PASS, pass | PASS (29 passed), PASS (31 passed), pass | yes |
-| RTL is release 1.1's with the ECO patch; cases equal the locked folders | patch in `eco/` | `rtl/metric_lane.sv`'s rate term alone (`d9c6996`); twelve folders equal, `make cases-check` | yes |
-| Bench with `zero_rate`, gatesim, fault | 16 of 16, 24 of 24, caught | 16 of 16 items (twelve runs), gatesim 24 of 24, `no_rate_term` caught | yes |
-| Mutants and coverage at their bars | 93.3% (control 100%), 99.77% lines | 93.3% (control 100%), 99.77% lines and 99.79% branches | yes |
-| Spares 1.5 to 2% of the standard cells | none | 1,496 spares (1.95% of 76,718) and 68 tie cells | yes |
-| Every logic cell within 20 um of a complete cluster | none | 17.85 um (68 of 68 clusters complete, 75,154 logic cells), `make spare-record` | yes |
-| Bus fences, ties, outputs, spare flops, chains | none | four clusters in each bus fence; every gate tied and open; spare flops on the `core_clk` tree and on the core chains; 12 of 12 chains shift | yes |
-| core_clk setup at SS at least +25 ps (goal) | +35.1 ps | +30.6 ps | yes |
-| Setup at TT and FF, fab_clk | +221.7, +259.6 ps | +218.0, +265.3 ps; fab_clk +138.6 ps at SS | yes |
-| Hold at SS, TT and FF in both modes | +11.0, +6.2, +1.5 ps | +15.7, +7.8, +2.6 ps | yes |
-| Worst slew within 98% of its limit | 310.9 ps SS (97.1%), 280.2 TT, 278.8 FF | 309.8 ps SS (96.8%), 283.0 TT (88.4%), 280.9 FF (87.8%), `make slew-check` | yes |
-| IR drop within 3% per rail | 1.78%, 1.72% | 1.79%, 1.73% | yes |
-| Cells without spares within 2% of 75,155 | 75,155 | 75,154 (76,718 with the spares and their tie cells) | yes |
-| Power of all but the SRAMs at most 12.60 mW | 12.35 mW | 12.82 mW | no |
-| Outline, pins, stage floor, fanout rule | as release 1.1 | same die and abstract (the LEF equals release 1.1's); every stage over its 647 ps floor (least slack 32.2 ps); register fanout at most 24 | yes |
-| CI near 20 minutes | 637 s | 986 s on `3d74a88`, 1,125 s on `35c8996` (each beside sign-off runs) | yes |
-
-Release 1.2 against release 1.3, both from their sign-off runs:
-
-| Figure | Release 1.2 | Release 1.3 |
-|---|---|---|
-| Standard cells (with spares and their ties) | 75,155 | 76,718 |
-| Spares by kind | none | 68 clusters of INVx2 2, BUFx2 1, NAND2x1 3, AND2x2 3, NOR2x1 3, OR2x2 3, AND4x1, OR4x1, AOI21x1, OAI21x1, AOI22x1, XOR2x2 and SDFHx1 1 each, and a TIELOx1 |
-| Cell area, utilization | 9,482.0 um2, 57.21% | 9,659.6 um2 (162.6 of it spares and ties), 57.82% |
-| Setup SS / TT / FF | +35.1 / +221.7 / +259.6 ps | +30.6 / +218.0 / +265.3 ps |
-| Hold SS / TT / FF | +11.0 / +6.2 / +1.5 ps | +15.7 / +7.8 / +2.6 ps |
-| Worst slew SS / TT / FF | 310.9 / 280.2 / 278.8 ps | 309.8 / 283.0 / 280.9 ps |
-| Power on the workload (TT), total | 49.83 mW | 50.31 mW |
-| clock, sequential, combinational | 2.64, 3.70, 6.01 mW | 2.88, 3.78, 6.16 mW |
-| SRAMs, leakage | 37.48, 1.13 mW | 37.48, 1.13 mW |
-| IR drop VDD, VSS | 1.78%, 1.72% | 1.79%, 1.73% |
-| Wire length | 677,745 um | 683,697 um |
-| Clock-tree cells, hold cells | 1,402, 2,057 | 1,636, 2,742 |
-| Flow to GDS (stage times) | release 1.1's 6,516 s run | 9,011 s of stages (shared machine) |
-
-The power of all but the SRAMs rose by 0.47 mW. The 68 spare flops are leaves
-of the free-running `core_clk` tree, which took 234 more clock-tree cells
-(clock power +0.25 mW). The slew stage upsized 175 drivers of long nets
-(combinational power +0.15 mW), and the spare flops' own clock pins add to the
-sequential power.
+Release 1.3 is commit `f336231`: release 1.2's function in the RTL and 68
+clusters of spare cells, signed off from a clean clone (SIGNOFF PASS, 29 passed;
+`--release` PASS, 31 passed; `runs/release_1_3.rst`). Two of its targets were
+judged against weaker checks than the requirements set. Its stage report set the
+lanes' parameter copy row aside, and with only SRAM capture and ports aside the
+report fails on its rebuilt routed database (`metric_lane sweep` at 394.6 ps
+against the 646.8 ps floor, `runs/release_1_4.rst`). Its size was judged against
+its own cell count, and it placed 76,718 cells against the requirements' about
+50,000. Its power of all but the SRAMs was 12.82 mW against 12.60 mW.
 
 ## Release 1.2
 
@@ -221,7 +236,7 @@ this machine (`runs/baseline_1_0.rst`):
 
 Release 1.0 is commit `c339685`: the same design and constraints with release
 1.0's flow and views. Its figures stand in the Release 1.1 tables above and in
-`runs/release_1_0.rst`; `runs/signoff.csv` and `views/` now hold release 1.3's.
+`runs/release_1_0.rst`; `runs/signoff.csv` and `views/` now hold release 1.4's.
 
 - Release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
   `c339685` with an empty build folder. Verdict: SIGNOFF PASS (29 passed;
@@ -244,21 +259,28 @@ sorter and the merge on the final routed database with its extracted SPEF at SS,
 from the launching register's clock pin, against a floor of 55% of the core_clk
 period (646.8 ps). A stage is named by its capturing register: the unit it sits in,
 and the register's name up to its stage number (`sort_stage1`), else its first
-word (`key`). Paths from ports and into SRAMs are left out, and so are the SRAM
-capture registers and the sweep parameter copies, which are no pipeline stages.
-The report of the release 1.1 run:
+word (`key`). Only the SRAM capture registers are set aside, and paths from ports
+or into SRAMs are not register to register. Sweep control's stages are printed
+on their own lines and not judged, since the rule covers the lanes, sorter and
+merge. The report of the release 1.4 run:
 
 | Unit | Stage | Worst path | Delay (ps) | Margin over the floor (ps) |
 |---|---|---|---|---|
-| bitonic_sort16 | batch | `u_bitonic_sort16.g_stage2[1].g_swap_copy[3].sort_stage2_swap` to `u_bitonic_sort16.batch_keys[126]` | 1,038.3 | 391.5 |
-| bitonic_sort16 | slot | `g_lane[0].u_metric_lane.key[12]` to `u_bitonic_sort16.g_slot[1].g_swap_copy[2].slot_swap` | 1,022.5 | 375.7 |
-| bitonic_sort16 | sort_stage1 | `u_bitonic_sort16.g_slot[2].g_swap_copy[3].slot_swap` to `u_bitonic_sort16.g_stage1[3].sort_stage1_keys[32]` | 1,037.1 | 390.3 |
-| bitonic_sort16 | sort_stage2 | `u_bitonic_sort16.g_stage1[1].sort_stage1_keys[43]` to `u_bitonic_sort16.g_stage2[1].g_swap_copy[3].sort_stage2_swap` | 1,031.8 | 385.0 |
-| metric_lane | key | `g_lane[1].u_metric_lane.stage1_rate[12]` to `g_lane[1].u_metric_lane.key[11]` | 1,011.6 | 364.8 |
-| metric_lane | stage1 | `g_lane[3].u_metric_lane.capture_queue[2]` to `g_lane[3].u_metric_lane.stage1_offset[5]` | 1,046.9 | 400.1 |
-| topk_merge | list | `u_topk_merge.g_stage1[3].g_swap_copy[7].merge_stage1_swap` to `u_topk_merge.list_keys[334]` | 1,025.6 | 378.8 |
-| topk_merge | merge_stage1 | `u_topk_merge.g_running[0].running_keys[21]` to `u_topk_merge.g_stage1[1].g_swap_copy[0].merge_stage1_swap` | 1,039.9 | 393.1 |
-| topk_merge | running | `u_topk_merge.g_stage1[3].g_swap_copy[7].merge_stage1_swap` to `u_topk_merge.g_running[3].running_keys[75]` | 1,025.6 | 378.8 |
+| bitonic_sort16 | batch | `u_bitonic_sort16.g_stage2[2].g_swap_copy[7].sort_stage2_swap` to `u_bitonic_sort16.batch_keys[225]` | 1,003.6 | 356.8 |
+| bitonic_sort16 | slot | `g_lane[1].u_metric_lane.key[13]` to `u_bitonic_sort16.g_slot[0].g_swap_copy[6].slot_swap` | 1,014.3 | 367.5 |
+| bitonic_sort16 | sort_stage1 | `u_bitonic_sort16.g_slot[3].g_swap_copy[0].slot_swap` to `u_bitonic_sort16.g_stage1[2].sort_stage1_keys[52]` | 1,030.0 | 383.2 |
+| bitonic_sort16 | sort_stage2 | `u_bitonic_sort16.g_stage1[2].sort_stage1_keys[19]` to `u_bitonic_sort16.g_stage2[1].g_swap_copy[3].sort_stage2_swap` | 1,028.4 | 381.6 |
+| metric_lane | key | `g_lane[2].u_metric_lane.stage1_rate[15]` to `g_lane[2].u_metric_lane.key[12]` | 1,018.4 | 371.6 |
+| metric_lane | stage1 | `g_lane[3].u_metric_lane.capture_queue[3]` to `g_lane[3].u_metric_lane.stage1_rate[8]` | 1,049.6 | 402.8 |
+| topk_merge | list | `u_topk_merge.g_stage1[3].g_swap_copy[5].merge_stage1_swap` to `u_topk_merge.list_keys[332]` | 1,016.1 | 369.3 |
+| topk_merge | merge_stage1 | `u_bitonic_sort16.batch_keys[321]` to `u_topk_merge.g_stage1[3].g_swap_copy[3].merge_stage1_swap` | 1,028.2 | 381.4 |
+| topk_merge | running | `u_topk_merge.g_stage1[3].g_swap_copy[5].merge_stage1_swap` to `u_topk_merge.g_running[3].running_keys[68]` | 1,015.5 | 368.7 |
+| sweep_ctrl (printed) | lane | `u_bsr_decoder.bias_value[0]` to `u_sweep_ctrl.lane_group[24]` | 494.4 | not judged |
+| sweep_ctrl (printed) | sweep | `u_bsr_decoder.bias_value[1]` to `u_sweep_ctrl.sweep_group[1]` | 403.3 | not judged |
+
+The `lane` stage is the four per-lane snapshots, which Yosys names after
+`sweep_ctrl`'s `lane_*` outputs. The same script on release 1.3's rebuilt
+routed database fails on `metric_lane sweep` at 394.6 ps (`runs/release_1_4.rst`).
 
 ## Open items
 
@@ -266,30 +288,38 @@ Sign-off:
 
 - The SRAMs have typical views only, so every SRAM timing path, the power and
   the IR drop are estimates (sign-off's notes say so on every run).
-- Hold at FF is +2.6 ps in release 1.3 (+1.5 ps in releases 1.1 and 1.2, +4.1 ps
-  in release 1.0), on a flop-to-flop path in the BSR decoder. Hold repair works to 10 ps on placement
+- Hold at FF is +2.1 ps in release 1.4 (+2.6 ps in release 1.3, +1.5 ps in
+  releases 1.1 and 1.2), on a scan path into `u_grant_update.front_queue[118]`
+  that has no cell left to slow down. Hold repair works to 10 ps on placement
   parasitics, and after routing the slew stage mends only endpoints below 0 ps,
   so a later change that lengthens a leaf clock net can take this below 0.
 
-Release 1.3:
+Release 1.4:
 
-- The power of all but the SRAMs is 12.82 mW on the workload, against the target
-  of 12.60 mW (release 1.2's 12.35 mW plus 2%). The 68 spare flops hang on the
-  free-running `core_clk` tree as the plan asks, which took 234 more clock-tree
-  cells (clock power 2.64 to 2.88 mW), and the slew stage's 175 upsized drivers
-  add to the combinational power (6.01 to 6.16 mW). Only this one implementation
-  was run, so no attempt to win the power back (a smaller spare-flop count, or
-  upsizing only the nets over the limit with more rounds) has been made.
-- Hold cells rose from 2,057 to 2,742 with the new placement and tree; their
-  cause has not been traced.
-- The release run was not one uninterrupted `make signoff`: it was stopped
-  twice in the slew stage to take fixes to `flow/route_slew.tcl`, and the first
-  round's database was kept for the last fix, which only changes a round without
-  pins over the limit (`runs/release_1_3.rst`, Release run).
-- The slew stage routes the whole design again when it upsizes a driver. That
-  moved other long nets' detours by up to 14% in a trial, so the stage upsizes
-  every net over 80% of the target first. A later change that leaves a net over
-  the limit after such a round costs another whole route.
+- The block places 77,028 cells (75,464 without the spares and their ties)
+  against the requirements' about 50,000. The sorter, merge and update pass
+  came out two to three times their estimates, and two lanes would not reach
+  the figure either (Release 1.4).
+- The power of all but the SRAMs is 12.63 mW on the workload, against the target
+  of 12.60 mW (release 1.2's 12.35 mW plus 2%). Release 1.3's 12.82 mW came down
+  with the 97 flops and one clock gate that the parameter row held and with
+  fewer clock-tree cells (1,535 against 1,636), but no change aimed at power was
+  made in this release. The plan's trace of release 1.3's extra power (the spare
+  flops on the free-running tree, the slew stage's upsized drivers, the hold
+  cells) has not been done.
+- Each snapshot flop in `sweep_ctrl` has only QN, and since the module is kept
+  through ABC, each drives the lane through an inverter at the module's output
+  (390 `INVx1` in `sweep_ctrl` against 114 in release 1.3). The cell count rose
+  by 488 at synthesis for 97 fewer flops.
+- The release run was not one uninterrupted `make signoff`: it stopped in the
+  slew stage's third round and again at the final stage's setup, and rounds 1
+  and 2 were kept for the fixes (`runs/release_1_4.rst`, Release run).
+- Release 1.4 needed three whole-design routes in the slew stage where release
+  1.3 needed one, and they took 15 ps of setup that the second swaps won back.
+  The cause was one scan-enable net of 104 loads that the placement repair drove
+  with a single `BUFx24`; the repair before the tree does not see the detour
+  that makes its far pins slow. Hold cells rose from 2,742 to 2,894, and their
+  cause has not been traced either.
 - The spare clusters in the north band's two outer columns stand in empty
   rows, since the placer leaves those corners free (`doc/images/placed.png`);
   they count toward the mix and serve no logic cell nearby.
@@ -299,8 +329,9 @@ Release 1.3:
 - `GRT_MAX_WIRE_LENGTH` stays off. At 80 um the global router stopped with
   `GRT-0183`, and at 100 um it cost 1,680 cells and 46 ps of setup at global
   route.
-- Releases 1.1 and 1.2 fail lock at their commits, as the lock now holds release
-  1.3's cases and bench list. Every other check there is unchanged.
+- Releases 1.1, 1.2 and 1.3 fail lock at their commits, as the lock now holds
+  the planned size of 50,000 cells, and for 1.1 and 1.2 release 1.3's cases and
+  bench list. Every other check there is unchanged.
 
 Implementation:
 
@@ -353,7 +384,7 @@ it.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow`; `place` includes the spare cells (`3_2_spares`) |
-| `make cts`, `make repair`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | back-end stages into `build/flow`; `eco` swaps threshold voltages on the routed, extracted design and buffers the nets still over their slew limit |
+| `make cts`, `make repair`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | back-end stages into `build/flow`; `eco` swaps threshold voltages on the routed, extracted design, buffers the nets still over their slew limit, and swaps again on the result |
 | `make signoff` | the flow to GDS, `make handoff`, `signoff run signoff/uls_rank.toml`, then `make routed-checks` |
 | `make routed-checks` | design report (utilization, SLVT share, cells by purpose, clock-tree cells per clock and gated branch, hold buffers by place and cell), stage and fanout reports, reset and scan simulations, port-register skew and the worst slew against 98% of its limit at SS, TT and FF, and the spare record, on the final database and netlist |
 | `make spare-record` | the spare record of the final database (`build/flow/reports/spare_cells.tsv`, committed as `runs/spare_cells.tsv`) and its checks |
@@ -367,9 +398,10 @@ it.
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |
 | `python3 model/gen_cases.py` | regenerates `tests/cases` from the model |
 
-Releases 1.0, 1.1 and 1.2 are built from their commits (`c339685`, `6ab37a1`,
-`3592bfa`) by `make signoff` in a clean clone. Every check passes there but
-lock, since the lock now holds release 1.3's cases and bench list.
+Releases 1.0 to 1.3 are built from their commits (`c339685`, `6ab37a1`,
+`3592bfa`, `f336231`) by `make signoff` in a clean clone. Every check passes
+there but lock, since the lock now holds the planned size of 50,000 cells and,
+for releases 1.0 to 1.2, release 1.3's cases and bench list.
 
 ## Where things are
 
@@ -382,6 +414,6 @@ lock, since the lock now holds release 1.3's cases and bench list.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/` | flow stages and the project's own checks |
 | `signoff/` | the sign-off configuration (`uls_rank.toml`), the locked limits and the pending list |
-| `eco/` | the ECO scripts kept from ECO 1 as the start of the next ECO (`eco/README.rst`) |
-| `views/` | release 1.3's abstract and SS and FF timing models, generated by `make handoff` |
+| `eco/` | the ECO scripts kept from ECO 1 as the start of the next ECO (`eco/README.rst`); outside the build and CI, last run by ECO 1 at `3592bfa` |
+| `views/` | release 1.4's abstract and SS and FF timing models, generated by `make handoff` |
 | `runs/` | table and records of the runs, the spare record and the clone record |

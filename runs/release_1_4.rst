@@ -230,8 +230,10 @@ build::
     SIGNOFF PASS uls_rank: 31 passed; not applicable: frozen, antenna, levels
     927 s
 
-``.ci/run`` on a clean clone of ``fc3e212`` passed in 820 s and on ``7614752`` in
-686 s, each beside the build.
+``signoff run --release`` at ``c3c63d9``, with the records committed, passed
+again (31 passed, 944 s). ``.ci/run`` on clean clones passed in 820 s on
+``fc3e212``, 686 s on ``7614752`` and 701 s on ``c3c63d9``, each beside the build
+or a sign-off run.
 
 Before the build, the RTL passed ``signoff run --only lock,design,bench`` (16 of 16
 items), ``--only coverage,mutants`` (99.76% lines, 99.79% branches, mutants 93.3%

@@ -46,7 +46,8 @@ before the clone took that commit, which then found them up to date. At
 views and `runs/signoff.csv` committed (`7614752`), `signoff run
 signoff/uls_rank.toml --release` from this checkout on the same build gave
 SIGNOFF PASS (31 passed, lock and record among them; frozen, antenna and levels
-not applicable) in 927 s.
+not applicable) in 927 s, and again at `c3c63d9`, with the records committed, in
+944 s.
 
 Targets of release 1.4, each from the release 1.4 run beside release 1.3's:
 
@@ -65,7 +66,7 @@ Targets of release 1.4, each from the release 1.4 run beside release 1.3's:
 | IR drop within 3% per rail | 1.79%, 1.73% | 1.79%, 1.73% | yes |
 | Power of all but the SRAMs at most 12.60 mW | 12.82 mW | 12.63 mW | no |
 | Outline, pins, fanout rule | as release 1.1 | same die and abstract (the LEF equals release 1.3's); register fanout at most 24 (`make routed-checks`) | yes |
-| CI near 20 minutes | 986 s on `3d74a88`, 1,125 s on `35c8996` | 686 s on `7614752`, beside a sign-off run | yes |
+| CI near 20 minutes | 986 s on `3d74a88`, 1,125 s on `35c8996` | 686 s on `7614752` and 701 s on `c3c63d9`, each beside a sign-off run | yes |
 
 Release 1.3 against release 1.4, both from their sign-off runs:
 
@@ -362,7 +363,7 @@ Verification:
 
 - Two mutants survive in the mutant run. `tests/cases/README.rst` proves that neither
   can change an output, and lists the one case item that coverage does not reach.
-- The rtl check rests 100 of 26,147 compare points on 20,000 random cycles, not on
+- The rtl check rests 100 of 25,885 compare points on 20,000 random cycles, not on
   a proof.
 
 ## Using it

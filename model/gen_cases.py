@@ -5,12 +5,14 @@ import sys
 from pathlib import Path
 
 from uls_model import (
-    LCGS, LONG_UNITS, SHORT_UNITS, USERS, UlsRank, averaging_shift, grant_message, lcg_weights,
-    long_bsr, short_bsr, sweep_request, unpack_list, user_config,
+    LCGS, LIST_LENGTH, LONG_UNITS, QUEUE_MAX, SERVED_MAX, SHORT_UNITS, USERS, UlsRank,
+    averaging_shift, grant_message, lcg_weights, long_bsr, short_bsr, sweep_request, unpack_list,
+    user_config,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+EXTRA = ROOT / "tests" / "extra"
 
 # Streams, numbered as their last-beat counters
 BSR = 0
@@ -654,16 +656,27 @@ def malformed_grant(rng, group, users):
 
 # Buffer size indices read back through the drain
 # Each tested estimate sits in front of an anchor of 16 units, and the grant drains the
-# estimate and 8 units of the anchor, so the 8 units left show the estimate exactly.
+# estimate and 8 units of the anchor, so the 8 units left show the estimate exactly. One pass
+# drains at most DRAIN_LIMIT units of a user (SERVED_MAX bytes, rounded up to units), so only
+# queues up to DRAIN_LIMIT + 8 units are read back exactly here; the cases in tests/extra
+# read back the others.
 ANCHOR_SHORT = SHORT_UNITS.index(16)
 ANCHOR_LONG = LONG_UNITS.index(16)
 LEFT_AFTER_DRAIN = 8
-DRAIN_LIMIT = 1024
+DRAIN_LIMIT = (SERVED_MAX + 255) // 256
+TABLE_TESTS = [("short", index) for index in range(32)] + [("long", index) for index in range(256)]
 
 
 def paired_index(index):
     """The long index read at the odd LCG beside index; small ones pair with small ones."""
     return 161 - index if index <= 161 else 417 - index
+
+
+def table_units(kind, index):
+    """Units that table_bsr leaves in its user's queues."""
+    if kind == "short":
+        return SHORT_UNITS[index] + SHORT_UNITS[ANCHOR_SHORT]
+    return LONG_UNITS[index] + LONG_UNITS[paired_index(index)] + LONG_UNITS[ANCHOR_LONG]
 
 
 def table_bsr(case, rng, user, kind, index):
@@ -705,7 +718,7 @@ def drain_entries(rng, queues, probes, room):
 
 
 def table_part(case, rng, users, probes, groups):
-    tests = [("short", index) for index in range(32)] + [("long", index) for index in range(256)]
+    tests = list(TABLE_TESTS)
     rng.shuffle(tests)
     case.bsr(lcg_weights([90, 75, 60, 45, 30, 15, 5, 0], 1500))
 
@@ -736,7 +749,8 @@ def table_part(case, rng, users, probes, groups):
         queues = [(user, sum(case.model.queues[user])) for user in members]
         room = 16 - len(members) - 2 * len(group_probes)
         case.grant(grant_message(group, drain_entries(rng, queues, group_probes, room)))
-        for user, units in queues:
+        for (user, units), test in zip(queues, member_tests):
+            assert units == table_units(*test)
             if units <= DRAIN_LIMIT + LEFT_AFTER_DRAIN:
                 assert sum(case.model.queues[user]) == LEFT_AFTER_DRAIN
         ranked = case.sweep(group, 511, tag + 1)
@@ -798,6 +812,88 @@ def dense():
     groups = rng.sample([group for group in range(1, 256) if group != 0xD5], 46)
     table_part(case, rng, rest[:288], rest[288:380], groups)
     dense_part(case, rng, hot_batches, rest[380:604], 0xD5)
+    return case
+
+
+# Large entries, in tests/extra
+# An entry whose queue in table_part is more than one pass can drain shows there only as a
+# saturated rate. Here its user holds that one LCG and is drained over as many passes as it
+# takes to leave LEFT_AFTER_DRAIN units, up to 64 for 65535 units. A rate of 256 * 8 bytes
+# is the only multiple of 256 bytes whose log2_fixed is 176, so a table value one unit off, or a
+# queue that ran dry, changes the user's metric or leaves the user out of the list. Each
+# entry takes one lookup path here, the even or the odd one by its LCG.
+def large_tests():
+    return [test for test in TABLE_TESTS if table_units(*test) > DRAIN_LIMIT + LEFT_AFTER_DRAIN]
+
+
+def full_pass_bytes(rng):
+    """Served bytes that drain DRAIN_LIMIT units: at the SERVED_MAX clamp, above it, or just below it."""
+    choice = rng.randrange(3)
+    if choice == 0:
+        return SERVED_MAX
+    if choice == 1:
+        return rng.randrange(SERVED_MAX + 1, 1 << 32)
+    return rng.randint(256 * (DRAIN_LIMIT - 1) + 1, SERVED_MAX)
+
+
+def large_part(case, rng, tests):
+    """Read back each of tests exactly, in groups of up to 16 users with sizes of one magnitude."""
+    units_of = {"short": SHORT_UNITS, "long": LONG_UNITS}
+    tests = sorted(tests, key=lambda test: (-units_of[test[0]][test[1]], test))
+    users = pick_users(rng, len(tests))
+    rng.shuffle(users)
+    groups = rng.sample(range(256), -(-len(tests) // LIST_LENGTH))
+    case.bsr(lcg_weights([40, 200, 120, 10, 250, 75, 160, 95], 1400))
+
+    for number, group in enumerate(groups):
+        members = users[LIST_LENGTH * number:LIST_LENGTH * (number + 1)]
+        member_tests = tests[LIST_LENGTH * number:LIST_LENGTH * (number + 1)]
+        for user in members:
+            case.bsr(user_config(user, 15, group))
+        for user, (kind, index) in zip(members, member_tests):
+            lcg = rng.randrange(LCGS)
+            truncated = rng.random() < 0.5
+            if kind == "short":
+                case.bsr(short_bsr(user, lcg, index, truncated))
+            else:
+                case.bsr(long_bsr(user, {lcg: index}, truncated))
+            assert sum(case.model.queues[user]) == units_of[kind][index]
+
+        # Averaging shifts 0 to 3; every pass drains each member that is still above 8 units
+        case.bsr(averaging_shift(number % 4))
+        while True:
+            entries = []
+            for user in members:
+                drain = min(sum(case.model.queues[user]) - LEFT_AFTER_DRAIN, DRAIN_LIMIT)
+                if drain == DRAIN_LIMIT:
+                    entries.append((user, full_pass_bytes(rng)))
+                elif drain > 0:
+                    entries.append((user, 256 * drain - rng.randrange(256)))
+            if not entries:
+                break
+            rng.shuffle(entries)
+            case.grant(grant_message(group, entries))
+
+        assert all(sum(case.model.queues[user]) == LEFT_AFTER_DRAIN for user in members)
+        ranked = case.sweep(group, 511, number)
+        assert sorted(user for user, _ in ranked) == sorted(members)
+
+
+def large_levels():
+    case = Case("large_levels", "The long buffer sizes over 1,024 units below the top level (indices 162 to "
+                                "227) read back exactly through queues drained over up to 61 passes.")
+    tests = [test for test in large_tests() if test[0] == "long" and LONG_UNITS[test[1]] < QUEUE_MAX]
+    assert tests == [("long", index) for index in range(162, 228)]
+    large_part(case, random.Random(112), tests)
+    return case
+
+
+def large_saturated():
+    case = Case("large_saturated", "The saturated buffer sizes of 65,535 units (short index 31, long indices "
+                                   "228 to 255) read back exactly through queues drained over 64 passes.")
+    tests = [test for test in large_tests() if test[0] == "short" or LONG_UNITS[test[1]] == QUEUE_MAX]
+    assert tests == [("short", 31)] + [("long", index) for index in range(228, 256)]
+    large_part(case, random.Random(113), tests)
     return case
 
 
@@ -895,6 +991,9 @@ def zero_rate():
 
 BUILDERS = [workload, cfg_in_flight, pass_pause, backpressure, malformed, saturation,
             reset_bsr, reset_grant, reset_topk, random_mix, dense, zero_rate]
+
+
+EXTRA_BUILDERS = [large_levels, large_saturated]
 
 
 def build_cases():
@@ -1045,24 +1144,63 @@ rtl/bank_seq.sv  175   The assignment in that item.
 """
 
 
-def write_all(directory):
-    cases = build_cases()
+EXTRA_README = """\
+Extra cases
+===========
+
+These cases run outside the twelve bench runs of ``design.json``: in ``make
+extra-bench``, which ``make ci`` calls, and in the coverage and mutant checks as the
+``[[extra_bench]]`` of ``signoff/uls_rank.toml``. Each folder holds ``bsr.hex``,
+``grant.hex`` and ``lists.hex`` in the format of ``tests/cases/README.rst``, for the
+same bench with ``+cases=tests/extra +test=NAME``. The files are generated by
+``model/gen_cases.py`` from the reference model ``model/uls_model.py``; do not edit
+them by hand.
+
+In ``dense`` a grant pass drains each tested queue once, by at most 1,024 units, and
+the 8 units that it leaves show the buffer size exactly where the queue held at most
+1,032 units. The queues of the 95 larger table entries (short index 31, long indices
+162 to 255) keep at least 37,705 units after that pass, so a sweep sees their rate
+only at the PRB budget's limit. These cases read back those 95 entries to the unit,
+each from a queue that holds that one LCG, drained over as many passes as it takes
+to leave 8 units. A rate of 8 units, 2,048 bytes, is the only multiple of 256 bytes
+whose fixed-point log2 (``log2_fixed`` in the model) is 176, so an entry one unit
+off changes the user's metric, and one that runs dry leaves the user out of the
+list. ``test_extra_cases_show_every_large_entry`` in ``model/test_model.py`` replays
+the cases in the model with each of the 95 entries one unit off, and every such
+model makes other lists.
+
+Cases
+-----
+
+"""
+
+
+def write_folder(directory, cases, readme, notes=""):
     for case in cases:
         case.write(directory)
     lines = [f"* ``{case.name}``: {case.summary}\n" for case in cases]
-    (directory / "README.rst").write_text(README + "".join(lines) + README_NOTES)
+    (directory / "README.rst").write_text(readme + "".join(lines) + notes)
     return cases
 
 
+def write_all(directory):
+    return write_folder(directory, build_cases(), README, README_NOTES)
+
+
+def write_extra(directory):
+    return write_folder(directory, [build() for build in EXTRA_BUILDERS], EXTRA_README)
+
+
 def main():
-    cases = write_all(CASES)
-    print("case           bsr.hex grant.hex lists.hex lists sweeps passes cycles")
-    for case in cases:
-        folder = CASES / case.name
-        counts = [len((folder / name).read_text().split()) for name in ("bsr.hex", "grant.hex", "lists.hex")]
-        print(f"{case.name:14} {counts[0]:7} {counts[1]:9} {counts[2]:9} {case.lists():5} "
-              f"{case.sweep_packets:6} {case.model.pass_count:6} {case.estimate_cycles():6}")
-    print(f"estimated cycles, all cases: {sum(case.estimate_cycles() for case in cases)}")
+    for directory, cases in ((CASES, write_all(CASES)), (EXTRA, write_extra(EXTRA))):
+        print(f"{directory.relative_to(ROOT)}:")
+        print("case            bsr.hex grant.hex lists.hex lists sweeps passes cycles")
+        for case in cases:
+            folder = directory / case.name
+            counts = [len((folder / name).read_text().split()) for name in ("bsr.hex", "grant.hex", "lists.hex")]
+            print(f"{case.name:15} {counts[0]:7} {counts[1]:9} {counts[2]:9} {case.lists():5} "
+                  f"{case.sweep_packets:6} {case.model.pass_count:6} {case.estimate_cycles():6}")
+        print(f"estimated cycles, all cases: {sum(case.estimate_cycles() for case in cases)}")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
 from uls_model import (
-    LCGS, LOG2_FRACTION, LONG_UNITS, SHORT_UNITS, SPECTRAL_EFFICIENCY, UlsRank, average,
+    LCGS, LOG2_FRACTION, LONG_UNITS, QUEUE_MAX, SHORT_UNITS, SPECTRAL_EFFICIENCY, UlsRank, average,
     averaging_shift, dither_step, drain, grant_message, lcg_weights, list_beats, log2_fixed,
     long_bsr, metric, short_bsr, sweep_request, unpack_list, user_config,
 )
@@ -683,17 +683,19 @@ def check_case(folder):
 
 
 def test_generated_cases_are_current(tmp_path):
-    gen_cases.write_all(tmp_path)
-    for path in sorted(tmp_path.rglob("*")):
-        if path.is_file():
-            committed = gen_cases.CASES / path.relative_to(tmp_path)
-            assert committed.is_file(), f"{committed} is missing"
-            assert committed.read_text() == path.read_text(), f"{committed} is out of date"
+    for write, directory in ((gen_cases.write_all, gen_cases.CASES), (gen_cases.write_extra, gen_cases.EXTRA)):
+        write(tmp_path / directory.name)
+        for path in sorted((tmp_path / directory.name).rglob("*")):
+            if path.is_file():
+                committed = directory / path.relative_to(tmp_path / directory.name)
+                assert committed.is_file(), f"{committed} is missing"
+                assert committed.read_text() == path.read_text(), f"{committed} is out of date"
 
 
 def test_generation_repeats(tmp_path):
-    gen_cases.write_all(tmp_path / "first")
-    gen_cases.write_all(tmp_path / "second")
+    for write in (gen_cases.write_all, gen_cases.write_extra):
+        write(tmp_path / "first")
+        write(tmp_path / "second")
     for path in sorted((tmp_path / "first").rglob("*.hex")):
         assert path.read_bytes() == (tmp_path / "second" / path.relative_to(tmp_path / "first")).read_bytes()
 
@@ -701,6 +703,7 @@ def test_generation_repeats(tmp_path):
 def test_generated_files_are_well_formed():
     folders = [gen_cases.CASES / build().name for build in gen_cases.BUILDERS]
     assert len(folders) == 12
+    folders += [gen_cases.EXTRA / build().name for build in gen_cases.EXTRA_BUILDERS]
     for folder in folders:
         assert check_case(folder) == [], folder.name
 
@@ -806,3 +809,30 @@ def test_dense_case_uses_every_index():
     assert short == set(range(32))
     assert long_even == set(range(256))
     assert long_odd == set(range(256))
+
+
+def test_extra_cases_show_every_large_entry():
+    """Replayed with any table entry that dense cannot read back one unit off, the model makes other lists."""
+    large = gen_cases.large_tests()
+    assert large == [("short", 31)] + [("long", index) for index in range(162, 256)]
+    cases = []
+    for build in gen_cases.EXTRA_BUILDERS:
+        folder = gen_cases.EXTRA / build().name
+        problems = []
+        stimulus = [read_words(folder / name, 18, problems) for name in ("bsr.hex", "grant.hex")]
+        committed = take_orders(read_words(folder / "lists.hex", 17, problems), lambda grant, bsr: True)
+        assert problems == []
+        assert replay(stimulus, 0)[0] == committed
+        cases.append((stimulus, committed))
+
+    unseen = []
+    for kind, index in large:
+        table = SHORT_UNITS if kind == "short" else LONG_UNITS
+        units = table[index]
+        table[index] = units + 1 if units < QUEUE_MAX else units - 1
+        try:
+            if all(replay(stimulus, 0)[0] == committed for stimulus, committed in cases):
+                unseen.append(f"{kind} {index}")
+        finally:
+            table[index] = units
+    assert unseen == []

@@ -35,7 +35,7 @@ clean:
 SIGNOFF_CONFIG := signoff/uls_rank.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff model-test cases-check bench-check reset-sim early placed-check scan-sim picture routed-picture ci
+.PHONY: signoff model-test cases-check extra-bench bench-check reset-sim early placed-check scan-sim picture routed-picture ci
 
 # Full sign-off from a clean checkout: the block to GDS and its hand-off
 # views (which sign-off compares with the committed ones in views/), the
@@ -141,19 +141,34 @@ clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 model-test:
 	python3 -m pytest -q model
 
-# The case generator writes the twelve locked case folders again, in a copy of
-# the committed model and cases, and each file must equal the committed one
+# The case generator writes the twelve locked case folders and the extra cases
+# again, in a copy of the committed model and cases, and each file must equal the
+# committed one
 CASES_COPY := build/cases_check
 cases-check:
 	@rm -rf $(CASES_COPY) && mkdir -p $(CASES_COPY)
-	@git archive HEAD model tests/cases | tar -x -C $(CASES_COPY)
+	@git archive HEAD model tests/cases tests/extra | tar -x -C $(CASES_COPY)
 	@cd $(CASES_COPY) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py > generator.log
-	@status=0; count=0; \
-	for file in $$(cd tests/cases && find . -type f | sort) $$(cd $(CASES_COPY)/tests/cases && find . -type f | sort); do \
-	  cmp tests/cases/$$file $(CASES_COPY)/tests/cases/$$file || status=1; count=$$((count + 1)); \
+	@status=0; \
+	for folder in tests/cases tests/extra; do \
+	  count=0; \
+	  for file in $$(cd $$folder && find . -type f | sort) $$(cd $(CASES_COPY)/$$folder && find . -type f | sort); do \
+	    cmp $$folder/$$file $(CASES_COPY)/$$folder/$$file || status=1; count=$$((count + 1)); \
+	  done; \
+	  echo "cases-check: $$((count / 2)) files of $$folder compared"; \
 	done; \
-	if [ $$status = 0 ]; then echo "cases-check: the generator's $$((count / 2)) files equal tests/cases"; \
+	if [ $$status = 0 ]; then echo "cases-check: the generator's files equal tests/cases and tests/extra"; \
 	else echo "cases-check: FAIL"; fi; exit $$status
+
+# The extra cases on the bench in Verilator, outside sign-off's twelve runs; the
+# coverage and mutant checks run them too, as [[extra_bench]]
+EXTRA_CASES := large_levels large_saturated
+extra-bench:
+	@status=0; for test in $(EXTRA_CASES); do \
+	  BENCH_BUILD=build/extra_bench tb/run_bench.sh +test=$$test +cases=tests/extra || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "extra-bench: $(words $(EXTRA_CASES)) runs passed"; \
+	else echo "extra-bench: FAIL"; fi; exit $$status
 
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
@@ -191,4 +206,4 @@ PYTHON_EXE ?= python3
 routed-picture: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/gds_picture.py $(FINAL_GDS) doc/images/routed.png
 
-ci: model-test cases-check unit-test bench-check reset-sim placed-check scan-sim placed-spares spare-record-probe early
+ci: model-test cases-check extra-bench unit-test bench-check reset-sim placed-check scan-sim placed-spares spare-record-probe early

@@ -579,6 +579,14 @@ testbench drives them into the RTL and checks every list beat against the model.
 The bench was written from the specification alone. Its runs are listed in
 ``design.json``.
 
+Those twelve runs are locked. ``dense`` reads every buffer size index back through a
+queue that one grant pass drains to 8 units, which holds only for queues up to
+1,032 units. The same generator writes two more cases into ``tests/extra``:
+``large_levels`` and ``large_saturated`` read back the 95 larger table entries to
+the unit, each from a queue drained over up to 64 passes. They run in ``make
+extra-bench`` and, as ``[[extra_bench]]`` of ``signoff/uls_rank.toml``, in the
+coverage and mutant checks; gate simulation runs the twelve alone.
+
 Our own scripts cover what the sign-off command does not measure: utilization and the
 floorplan rules, the SLVT share, the stage report (each stage's worst routed path at
 least 55% of the period), the fanout report (at most 24 loads on any register in the

@@ -365,6 +365,13 @@ Verification:
   can change an output, and lists the one case item that coverage does not reach.
 - The rtl check rests 100 of 25,885 compare points on 20,000 random cycles, not on
   a proof.
+- The locked `dense` case drains each buffer size it tests in one pass, so it reads
+  a queue back to the unit only up to 1,032 units; the 95 larger table entries
+  (short index 31, long indices 162 to 255) it sees only as a rate at the PRB
+  budget's limit. The cases of `tests/extra` read those back to the unit
+  (`tests/extra/README.rst`). They run in CI (`make extra-bench`) and in the
+  coverage and mutant checks as `[[extra_bench]]`, but not in gate simulation, and
+  a release's coverage and mutant bars count only the twelve locked runs.
 
 ## Using it
 
@@ -373,7 +380,8 @@ OpenROAD, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Veri
 Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command is `make ci`. It runs the model's tests, the case generator
-against `tests/cases` (`make cases-check`), the unit benches of the lane, the
+against `tests/cases` and `tests/extra` (`make cases-check`), the bench on the
+extra cases (`make extra-bench`), the unit benches of the lane, the
 sorter and the whole block on Verilator and Icarus (`make unit-test`), the bench,
 coverage and mutants (`signoff run signoff/uls_rank.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset simulation in Icarus,
@@ -393,11 +401,12 @@ it.
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
 | `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree that asked for them |
 | `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins |
-| `make cases-check`, `make unit-test` | the generated cases against `tests/cases`, and the unit benches |
+| `make cases-check`, `make unit-test` | the generated cases against `tests/cases` and `tests/extra`, and the unit benches |
+| `make extra-bench` | the bench in Verilator on the cases of `tests/extra` (`+cases=tests/extra`) |
 | `make ci` | everything that CI runs |
 | `make picture`, `make routed-picture` | the placement picture (spare cells in magenta) and the routed layout picture (from the GDS) in `doc/images` |
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |
-| `python3 model/gen_cases.py` | regenerates `tests/cases` from the model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases` and `tests/extra` from the model |
 
 Releases 1.0 to 1.3 are built from their commits (`c339685`, `6ab37a1`,
 `3592bfa`, `f336231`) by `make signoff` in a clean clone. Every check passes
@@ -411,7 +420,7 @@ for releases 1.0 to 1.2, release 1.3's cases and bench list.
 | `doc/` | the plan and specification (`plan.rst`, `interface.rst`), review table, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python model, its tests and the case generator |
-| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases, unit benches, fault patches |
+| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases (`tests/cases`, the locked twelve; `tests/extra`, two more), unit benches, fault patches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/` | flow stages and the project's own checks |
 | `signoff/` | the sign-off configuration (`uls_rank.toml`), the locked limits and the pending list |

@@ -241,6 +241,30 @@ with control 100%) and ``--only faults`` (``no_rate_term`` caught), and the unit
 benches on Verilator and Icarus. The lane's unit bench failed on a copy with a
 bias bit flipped and on one with the group compare missing bit 7.
 
+Rebuild and the extra cases
+---------------------------
+
+The cases of ``tests/extra`` came after the release (``3bccd6e``, ``ce9cdaf``). They
+change no file that the flow reads. To sign off the checkout with them, release
+1.4 was built again by ``make signoff`` in a clean clone of ``889b528``, four
+threads a stage and eight for routing. The stages took 8,140 s, and the sign-off
+and its figures equal the release run's: SIGNOFF PASS (30 passed; lock not
+applicable in a clone outside the project's folder), setup +35.6 ps, hold
++2.1 ps, 68,149 synthesized cells, 9,628.0 um2, 665,019 um of wire, 50.12 mW.
+Every routed check passed, and the spare record equals ``runs/spare_cells.tsv``.
+
+``signoff run signoff/uls_rank.toml --release`` at ``230a6eb`` on that build
+gave SIGNOFF PASS (31 passed, lock among them; frozen, antenna and levels not
+applicable) in 1,130 s, beside the routed checks.
+
+The gate simulation binaries of that sign-off, for the synthesized and the
+final netlist, ran ``large_levels`` and ``large_saturated`` with
+``+cases=tests/extra`` from the four starts that sign-off uses (all ones and
+three seeds), each with the command line of its ``dense`` run. All 16 runs
+passed (55,512 and 70,499 cycles; up to 34 s a run on the final netlist). This
+was run once here; sign-off's gate simulation runs only the twelve runs of
+``design.json``.
+
 What was not checked
 --------------------
 

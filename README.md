@@ -25,6 +25,12 @@ targets are missed: the block places 77,028 cells against the requirements'
 about 50,000, and the power of all but the SRAMs is 12.63 mW against 12.60 mW
 (Open items).
 
+Since the release, two generated cases in `tests/extra` read back the 95
+largest buffer size entries to the unit (Verification in Open items); they
+change no flow input. Release 1.4 was built again from `889b528` with equal
+figures, and `signoff run --release` at `230a6eb` on that build gave SIGNOFF
+PASS (31 passed, `runs/release_1_4.rst`, Rebuild and the extra cases).
+
 Release 1.3 (`f336231`), release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`)
 stay signed off at their commits, and release 1.0 (`c339685`) buildable (the
 sections below).
@@ -370,8 +376,10 @@ Verification:
   (short index 31, long indices 162 to 255) it sees only as a rate at the PRB
   budget's limit. The cases of `tests/extra` read those back to the unit
   (`tests/extra/README.rst`). They run in CI (`make extra-bench`) and in the
-  coverage and mutant checks as `[[extra_bench]]`, but not in gate simulation, and
-  a release's coverage and mutant bars count only the twelve locked runs.
+  coverage and mutant checks as `[[extra_bench]]`, but not in sign-off's gate
+  simulation (they passed once on release 1.4's two netlists from sign-off's four
+  starts, `runs/release_1_4.rst`), and a release's coverage and mutant bars count
+  only the twelve locked runs.
 
 ## Using it
 

@@ -141,31 +141,28 @@ clone-record: $(GLOBAL_PLACE_DB) $(FINAL_DB)
 model-test:
 	python3 -m pytest -q model
 
-# The case generator writes the twelve locked case folders and the extra cases
-# again, in a copy of the committed model and cases, and each file must equal the
-# committed one
+# The case generator writes tests/cases again, in a copy of the committed model
+# and cases, and each file must equal the committed one
 CASES_COPY := build/cases_check
 cases-check:
 	@rm -rf $(CASES_COPY) && mkdir -p $(CASES_COPY)
-	@git archive HEAD model tests/cases tests/extra | tar -x -C $(CASES_COPY)
+	@git archive HEAD model tests/cases | tar -x -C $(CASES_COPY)
 	@cd $(CASES_COPY) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py > generator.log
-	@status=0; \
-	for folder in tests/cases tests/extra; do \
-	  count=0; \
-	  for file in $$(cd $$folder && find . -type f | sort) $$(cd $(CASES_COPY)/$$folder && find . -type f | sort); do \
-	    cmp $$folder/$$file $(CASES_COPY)/$$folder/$$file || status=1; count=$$((count + 1)); \
-	  done; \
-	  echo "cases-check: $$((count / 2)) files of $$folder compared"; \
+	@status=0; count=0; \
+	for file in $$(cd tests/cases && find . -type f | sort) $$(cd $(CASES_COPY)/tests/cases && find . -type f | sort); do \
+	  cmp tests/cases/$$file $(CASES_COPY)/tests/cases/$$file || status=1; count=$$((count + 1)); \
 	done; \
-	if [ $$status = 0 ]; then echo "cases-check: the generator's files equal tests/cases and tests/extra"; \
+	echo "cases-check: $$((count / 2)) files of tests/cases compared"; \
+	if [ $$status = 0 ]; then echo "cases-check: the generator's files equal tests/cases"; \
 	else echo "cases-check: FAIL"; fi; exit $$status
 
-# The extra cases on the bench in Verilator, outside sign-off's twelve runs; the
-# coverage and mutant checks run them too, as [[extra_bench]]
+# The cases large_levels and large_saturated on the bench in Verilator, outside
+# sign-off's twelve runs; the coverage and mutant checks run them too, as
+# [[extra_bench]]
 EXTRA_CASES := large_levels large_saturated
 extra-bench:
 	@status=0; for test in $(EXTRA_CASES); do \
-	  BENCH_BUILD=build/extra_bench tb/run_bench.sh +test=$$test +cases=tests/extra || status=1; \
+	  BENCH_BUILD=build/extra_bench tb/run_bench.sh +test=$$test || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "extra-bench: $(words $(EXTRA_CASES)) runs passed"; \
 	else echo "extra-bench: FAIL"; fi; exit $$status

@@ -683,19 +683,17 @@ def check_case(folder):
 
 
 def test_generated_cases_are_current(tmp_path):
-    for write, directory in ((gen_cases.write_all, gen_cases.CASES), (gen_cases.write_extra, gen_cases.EXTRA)):
-        write(tmp_path / directory.name)
-        for path in sorted((tmp_path / directory.name).rglob("*")):
-            if path.is_file():
-                committed = directory / path.relative_to(tmp_path / directory.name)
-                assert committed.is_file(), f"{committed} is missing"
-                assert committed.read_text() == path.read_text(), f"{committed} is out of date"
+    gen_cases.write_all(tmp_path)
+    written = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    committed = sorted(path.relative_to(gen_cases.CASES) for path in gen_cases.CASES.rglob("*") if path.is_file())
+    assert committed == written
+    for path in written:
+        assert (gen_cases.CASES / path).read_text() == (tmp_path / path).read_text(), f"{path} is out of date"
 
 
 def test_generation_repeats(tmp_path):
-    for write in (gen_cases.write_all, gen_cases.write_extra):
-        write(tmp_path / "first")
-        write(tmp_path / "second")
+    gen_cases.write_all(tmp_path / "first")
+    gen_cases.write_all(tmp_path / "second")
     for path in sorted((tmp_path / "first").rglob("*.hex")):
         assert path.read_bytes() == (tmp_path / "second" / path.relative_to(tmp_path / "first")).read_bytes()
 
@@ -703,7 +701,7 @@ def test_generation_repeats(tmp_path):
 def test_generated_files_are_well_formed():
     folders = [gen_cases.CASES / build().name for build in gen_cases.BUILDERS]
     assert len(folders) == 12
-    folders += [gen_cases.EXTRA / build().name for build in gen_cases.EXTRA_BUILDERS]
+    folders += [gen_cases.CASES / build().name for build in gen_cases.EXTRA_BUILDERS]
     for folder in folders:
         assert check_case(folder) == [], folder.name
 
@@ -817,7 +815,7 @@ def test_extra_cases_show_every_large_entry():
     assert large == [("short", 31)] + [("long", index) for index in range(162, 256)]
     cases = []
     for build in gen_cases.EXTRA_BUILDERS:
-        folder = gen_cases.EXTRA / build().name
+        folder = gen_cases.CASES / build().name
         problems = []
         stimulus = [read_words(folder / name, 18, problems) for name in ("bsr.hex", "grant.hex")]
         committed = take_orders(read_words(folder / "lists.hex", 17, problems), lambda grant, bsr: True)

@@ -581,7 +581,7 @@ The bench was written from the specification alone. Its runs are listed in
 
 Those twelve runs are locked. ``dense`` reads every buffer size index back through a
 queue that one grant pass drains to 8 units, which holds only for queues up to
-1,032 units. The same generator writes two more cases into ``tests/extra``:
+1,032 units. The same generator writes two more cases into ``tests/cases``:
 ``large_levels`` and ``large_saturated`` read back the 95 larger table entries to
 the unit, each from a queue drained over up to 64 passes. They run in ``make
 extra-bench`` and, as ``[[extra_bench]]`` of ``signoff/uls_rank.toml``, in the

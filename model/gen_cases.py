@@ -1079,7 +1079,7 @@ failed, for example ``+gaps=1 +seed=3`` at m_topk beat 64. The block was not at
 fault. It took the sweep's last beat one cycle before the grant's, and ran the
 sweep before the pass, as the specification asks.
 
-We ran ``pass_pause`` with ``+gaps=1`` and seeds 1 to 300, and with ``+gaps=1``
+``pass_pause`` was run with ``+gaps=1`` and seeds 1 to 300, and with ``+gaps=1``
 and ``+stall`` at 10, 30 and 60 with seeds 1 to 100 each. All 600 runs pass.
 The first race went to the sweep in 18 of the runs with gaps alone and in 16 of
 those with stalls. The second race goes to the sweep in every run, because gaps
@@ -1090,8 +1090,8 @@ ignores ``sweep_admit`` takes both last beats of the second race in one cycle
 and still runs the sweep first. The second race fails it at m_topk beat 82,
 where the case without that race passed.
 
-To see the check fail, we swapped the two sets of lists behind the first order
-line in a copy of ``pass_pause/lists.hex`` and ran it with ``+cases=DIR``. The
+To see the check fail, the two sets of lists behind the first order line were
+swapped in a copy of ``pass_pause/lists.hex``, run with ``+cases=DIR``. The
 runs without gaps and with ``+gaps=1 +seed=3`` both fail at m_topk beat 64. An
 order line that names s_bsr packet 999 fails with "needs the order of grant
 message 3 and s_bsr packet 999". ``test_case_check_holds_sweeps_behind_lists``
@@ -1100,15 +1100,18 @@ in ``model/test_model.py`` makes the same kind of edits for the case check.
 Surviving mutants
 -----------------
 
-``signoff run signoff/uls_rank.toml --only mutants`` leaves two survivors,
-and its own proof gives up on both after eight time frames. Neither can change
-an output, so we answer them with the proofs below rather than with tests.
+``signoff run signoff/uls_rank.toml --only mutants``, with the twelve bench runs
+and the two ``[[extra_bench]]`` runs, catches 28 of 30 mutants and 20 of 20
+control mutants. The twelve bench runs alone give the same shares (the check's
+notes). Its own proof gives up on both survivors after eight time frames.
+Neither can change an output, so we answer them with the proofs below rather
+than with tests.
 
 ======  ========================  ===========================================
 Number  Place                     Change
 ======  ========================  ===========================================
 1       rtl/grant_update.sv, 148  ``entry_count == 5'(j)`` stuck at 1, j = 15
-24      rtl/metric_lane.sv, 259   ``key[0]`` of lane 1 stuck at 0
+24      rtl/metric_lane.sv, 237   ``key[0]`` of lane 1 stuck at 0
 ======  ========================  ===========================================
 
 Mutant 102 (rtl/grant_update.sv, line 93, ``beat_last`` stuck at 0 in
@@ -1151,8 +1154,10 @@ by constants (``[[retimed]]`` in ``signoff/uls_rank.toml``).
 Coverage holes
 --------------
 
-``signoff run signoff/uls_rank.toml --only coverage`` reaches 850 of 852
-lines and 479 of 480 branches. The two lines and the branch are one case item:
+``signoff run signoff/uls_rank.toml --only coverage``, with the twelve bench
+runs and the two ``[[extra_bench]]`` runs, reaches 840 of 842 lines and 477 of
+478 branches. The twelve bench runs alone give the same shares (the check's
+notes). The two lines and the branch are one case item:
 
 ===============  ====  =========================================================
 File             Line  Why it is not reached

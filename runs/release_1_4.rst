@@ -265,6 +265,26 @@ passed (55,512 and 70,499 cycles; up to 34 s a run on the final netlist). This
 was run once here; sign-off's gate simulation runs only the twelve runs of
 ``design.json``.
 
+Later, at ``dd17fe9``, the two cases moved from ``tests/extra`` into
+``tests/cases``, beside the twelve locked ones, with byte-equal files. The bench
+now finds them in its default folder, so ``make extra-bench`` and
+``[[extra_bench]]`` drop ``+cases=tests/extra``. ``make bench-check`` on that
+commit passed lock, design, bench, coverage and mutants.
+
+=========================  ==========================================
+Check                      Result at ``dd17fe9``
+=========================  ==========================================
+lock                       0 of 43 locked files missing or changed
+bench                      16 of 16 items
+coverage, lines            840 of 842 (``rtl/bank_seq.sv`` 174, 175)
+coverage, branches         477 of 478 (``rtl/bank_seq.sv`` 174)
+mutants, all               28 of 30 (survivors 1 and 24)
+mutants, control           20 of 20
+=========================  ==========================================
+
+With line 290 of ``rtl/bsr_decoder.sv`` at 8816, ``make extra-bench`` on that
+commit fails ``large_levels`` at m_topk beat 11, as before the move.
+
 What was not checked
 --------------------
 

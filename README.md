@@ -25,11 +25,12 @@ targets are missed: the block places 77,028 cells against the requirements'
 about 50,000, and the power of all but the SRAMs is 12.63 mW against 12.60 mW
 (Open items).
 
-Since the release, two generated cases in `tests/extra` read back the 95
-largest buffer size entries to the unit (Verification in Open items); they
-change no flow input. Release 1.4 was built again from `889b528` with equal
-figures, and `signoff run --release` at `230a6eb` on that build gave SIGNOFF
-PASS (31 passed, `runs/release_1_4.rst`, Rebuild and the extra cases).
+Since the release, two generated cases in `tests/cases`, `large_levels` and
+`large_saturated`, read back the 95 largest buffer size entries to the unit
+(Verification in Open items); they change no flow input. Release 1.4 was built
+again from `889b528` with equal figures, and `signoff run --release` at
+`230a6eb` on that build gave SIGNOFF PASS (31 passed, `runs/release_1_4.rst`,
+Rebuild and the extra cases).
 
 Release 1.3 (`f336231`), release 1.2 (`3592bfa`) and release 1.1 (`6ab37a1`)
 stay signed off at their commits, and release 1.0 (`c339685`) buildable (the
@@ -374,12 +375,12 @@ Verification:
 - The locked `dense` case drains each buffer size it tests in one pass, so it reads
   a queue back to the unit only up to 1,032 units; the 95 larger table entries
   (short index 31, long indices 162 to 255) it sees only as a rate at the PRB
-  budget's limit. The cases of `tests/extra` read those back to the unit
-  (`tests/extra/README.rst`). They run in CI (`make extra-bench`) and in the
-  coverage and mutant checks as `[[extra_bench]]`, but not in sign-off's gate
-  simulation (they passed once on release 1.4's two netlists from sign-off's four
-  starts, `runs/release_1_4.rst`), and a release's coverage and mutant bars count
-  only the twelve locked runs.
+  budget's limit. The cases `large_levels` and `large_saturated` of `tests/cases`
+  read those back to the unit (`tests/cases/README.rst`, Large buffer sizes). They
+  run in CI (`make extra-bench`) and in the coverage and mutant checks as
+  `[[extra_bench]]`, but not in sign-off's gate simulation (they passed once on
+  release 1.4's two netlists from sign-off's four starts, `runs/release_1_4.rst`),
+  and a release's coverage and mutant bars count only the twelve locked runs.
 
 ## Using it
 
@@ -388,8 +389,8 @@ OpenROAD, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Veri
 Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command is `make ci`. It runs the model's tests, the case generator
-against `tests/cases` and `tests/extra` (`make cases-check`), the bench on the
-extra cases (`make extra-bench`), the unit benches of the lane, the
+against `tests/cases` (`make cases-check`), the bench on `large_levels` and
+`large_saturated` (`make extra-bench`), the unit benches of the lane, the
 sorter and the whole block on Verilator and Icarus (`make unit-test`), the bench,
 coverage and mutants (`signoff run signoff/uls_rank.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset simulation in Icarus,
@@ -409,12 +410,12 @@ it.
 | `make clone-record` | regenerates `runs/clone_record.rst` from the databases before cloning and after routing |
 | `make hold-origin` | the final database's hold buffers by place, and by the corner and slack after the tree that asked for them |
 | `make handoff` | GDS, LEF, netlists with and without physical cells, SPEF, mode SDCs, Liberty at SS and FF and the timing read-back of each mode into `build/handoff`; the abstract read back in OpenROAD against the GDS pins |
-| `make cases-check`, `make unit-test` | the generated cases against `tests/cases` and `tests/extra`, and the unit benches |
-| `make extra-bench` | the bench in Verilator on the cases of `tests/extra` (`+cases=tests/extra`) |
+| `make cases-check`, `make unit-test` | the generated cases against `tests/cases`, and the unit benches |
+| `make extra-bench` | the bench in Verilator on the cases `large_levels` and `large_saturated`, outside the twelve runs of `design.json` |
 | `make ci` | everything that CI runs |
 | `make picture`, `make routed-picture` | the placement picture (spare cells in magenta) and the routed layout picture (from the GDS) in `doc/images` |
 | `tb/run_bench.sh all` | bench runs in Verilator, outside sign-off |
-| `python3 model/gen_cases.py` | regenerates `tests/cases` and `tests/extra` from the model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases` from the model |
 
 Releases 1.0 to 1.3 are built from their commits (`c339685`, `6ab37a1`,
 `3592bfa`, `f336231`) by `make signoff` in a clean clone. Every check passes
@@ -428,7 +429,7 @@ for releases 1.0 to 1.2, release 1.3's cases and bench list.
 | `doc/` | the plan and specification (`plan.rst`, `interface.rst`), review table, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact Python model, its tests and the case generator |
-| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases (`tests/cases`, the locked twelve; `tests/extra`, two more), unit benches, fault patches |
+| `tb/`, `tests/` | top-level testbench, SRAM simulation models, vector cases in `tests/cases` (the twelve locked ones and two more), unit benches, fault patches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/` | flow stages and the project's own checks |
 | `signoff/` | the sign-off configuration (`uls_rank.toml`), the locked limits and the pending list |
